@@ -6,10 +6,11 @@ cd "$(dirname "$0")/.."
 
 logs=build/signoff_all
 mkdir -p "$logs"
-status=0
-summary=()
+summary=$logs/summary.txt
+: > "$summary"
 
 # Run one step, keep its log and verdict
+# Steps may run in the background, so verdicts go to a file.
 step() {
   local name=$1
   shift
@@ -17,40 +18,52 @@ step() {
   local begin=$SECONDS
   "$@" > "$logs/$name.log" 2>&1
   local result=$?
-  local verdict
+  local verdict line
   verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$logs/$name.log" | tail -n 1)
   if [ $result -eq 0 ]; then
-    summary+=("pass  $name ($((SECONDS - begin)) s) $verdict")
+    line="pass  $name ($((SECONDS - begin)) s) $verdict"
   else
-    summary+=("FAIL  $name ($((SECONDS - begin)) s) $verdict, see $logs/$name.log")
-    status=1
+    line="FAIL  $name ($((SECONDS - begin)) s) $verdict, see $logs/$name.log"
   fi
-  echo "signoff: ${summary[-1]}"
+  echo "$line" >> "$summary"
+  echo "signoff: $line"
   return $result
 }
 
-# Build the engine and sign it off
-# The top's levels check reads the engine's whole run, so the engine goes first.
+# Synthesize the top beside the engine's build
+step top-synth make --no-print-directory top-synth &
+top_synth_job=$!
+
+# Build the engine
 step engine-build make --no-print-directory engine-final engine-views
 engine_built=$?
+wait $top_synth_job
+top_synthesized=$?
+
+# Sign off the engine beside the top's build
+# The top's levels check reads the engine's whole run, so it must end first.
+engine_signoff_job=
 if [ $engine_built -eq 0 ]; then
-  step engine-signoff make --no-print-directory engine-signoff
+  step engine-signoff make --no-print-directory engine-signoff &
+  engine_signoff_job=$!
 fi
 
-# Build the top and sign it off
-if [ $engine_built -eq 0 ]; then
+top_built=1
+if [ $engine_built -eq 0 ] && [ $top_synthesized -eq 0 ]; then
   step top-build make --no-print-directory top-final
   top_built=$?
-  if [ $top_built -eq 0 ]; then
-    step top-signoff make --no-print-directory top-signoff
-  fi
 else
-  summary+=("FAIL  top-build, not started because the engine did not build")
-  top_built=1
-  status=1
+  echo "FAIL  top-build, not started because the engine or the top's synthesis failed" >> "$summary"
+fi
+[ -n "$engine_signoff_job" ] && wait $engine_signoff_job
+
+# Sign off the top beside the own checks
+top_signoff_job=
+if [ $top_built -eq 0 ]; then
+  step top-signoff make --no-print-directory top-signoff &
+  top_signoff_job=$!
 fi
 
-# Run the own checks on what was built
 step x-reset make --no-print-directory check-x-reset
 step x-reset-netlist make --no-print-directory check-x-reset-netlist \
   "X_RESET_NETLISTS=build/dcu_top/final.v build/dcu_engine/final.v"
@@ -59,8 +72,11 @@ step scan make --no-print-directory check-scan SCAN_DATABASE=build/dcu_engine/fi
 step channels make --no-print-directory check-channels
 step bus-plan make --no-print-directory check-bus-plan
 step flat-timing make --no-print-directory check-flat-timing
+[ -n "$top_signoff_job" ] && wait $top_signoff_job
+
+# Check the drop once both sign-off runs have written their power
 step ir make --no-print-directory check-ir
 
 echo
-printf '%s\n' "${summary[@]}"
-exit $status
+cat "$summary"
+! grep -q '^FAIL' "$summary"
