@@ -99,3 +99,65 @@ line's first beat, a stray flagged beat, and the 15 and 16 cycle limits of a dro
 one-hot valid-bit lookup, the ten runs take 8.5 s of simulation, coverage is still 100% of lines and branches, and the
 mutant check catches 29 of 30 (bar 26) and 18 of 20 in control (bar 14). The three survivors are the last three of the table
 above.
+
+The last three survivors change no port of ``dcu_top`` under any traffic that the interface allows, so they are answered
+with checks of design rules inside the RTL. The design's bench must not reach inside ``dut``, so the checks are in
+``tb/dcu_tb_rules.sv`` and run as a second bench of ``dcu_tb`` (``[[extra_bench]]`` in ``signoff/dcu_top.toml``, runs
+``mix`` and ``ring``). Its checkers are bound to these modules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Checker
+     - Bound to
+     - Rule
+   * - ``dcu_rules_gate``, ``dcu_rules_bank``
+     - ``ICGx1_ASAP7_75t_R``, ``fakeregfile_64x64``
+     - A sideband row's clock gate opens exactly when the first data bank of its FIFO writes that row (DR-2, the same
+       pointers).
+   * - ``dcu_rules_bridge``
+     - ``dcu_reg_bridge``
+     - The held request changes only at an edge where the node hands over a request, and never while ``req`` is high. The
+       core-side copy changes only on ``take``, and the held read data only on an access.
+
+Each mutant was planted by hand in a copy of the RTL. The design's bench still passed, and the new bench failed::
+
+    BENCH FAIL dcu_tb.dut.u_engine1.u_in_fifo: sideband row gates 0000000004000000 raised while the data banks write nothing (core cycle 4248, time 3773000)
+    BENCH FAIL dcu_tb.dut.u_engine0.u_ring_node.u_bridge.u_rules_bridge: held request went from 00600000000 to 10600000000 with start 0 and req 0 (core cycle 5486, time 4872000)
+    BENCH FAIL dcu_tb.dut.u_engine1.u_ring_node.u_bridge.u_rules_bridge: core copy went from 00600000000 to 006ffffffff with no take (core cycle 6639, time 5895000)
+
+The first line is from ``mix``, the other two from ``ring``. The mutant check simulates the design as Yosys flattens it,
+where only kit cells and macros keep their names. The FIFO checkers therefore work there, and the check now catches the
+sideband mutant in ``mix``. The bridges are flattened away, so the bridge checkers are not elaborated in the mutant runs,
+and the two bridge mutants still survive. Their rules are checked on the RTL in every coverage run instead.
+
+``signoff run signoff/dcu_top.toml --only lock,design,bench,coverage,mutants -j 2`` passed design, bench, coverage and
+mutants before and after the change (lock has no ``../shared/lock`` to compare). The sideband mutant is now caught in the
+new bench's ``mix`` run::
+
+    BENCH FAIL dcu_tb.dut.u_engine1.u_in_fifo: sideband row gates 0000000004000000 raised while the data banks write nothing (core cycle 3956, time 3513000)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Before
+     - After
+   * - Caught over all modules
+     - 29 of 30
+     - 30 of 30 (29 by the design's bench alone)
+   * - Caught in control logic
+     - 18 of 20
+     - 18 of 20 (survivors 91 and 107, the bridge mutants)
+   * - Coverage, lines and branches
+     - 100% of 727 and 288
+     - 100% of 727 and 288
+   * - Simulation, the design's ten runs
+     - 8.9 s
+     - 8.3 s
+   * - Simulation, the rule bench's two runs
+     -
+     - 0.5 s and 7.9 s (processor time)
+
+A second bench does not count at a release (``--release``), where the figures of the design's bench alone apply. The
+engine's configuration (``signoff/dcu_engine.toml``) has no such bench, and its mutant check was not run again.

@@ -29,6 +29,16 @@ lef = "build/dcu_top/views/dcu_engine.lef"
 lib = { slow = "build/dcu_top/views/dcu_engine_SS.lib", typical = "build/dcu_top/views/dcu_engine_TT.lib", fast = "build/dcu_top/views/dcu_engine_FF.lib" }
 gds = "build/dcu_engine/final.gds"
 
+# Design rules inside the RTL
+# The checkers bind to the bridges, the kit's clock gates and the FIFO register
+# files. The design's bench must not reach inside dut, so they run as a bench
+# of their own. The mutants' netlist keeps only the cells' and macros' names.
+[[extra_bench]]
+top = "dcu_tb"
+files = ["tb/dcu_tb.sv", "tb/dcu_tb_rules.sv"]
+inc = ["tb"]
+plusargs = ["+test=mix", "+test=ring"]
+
 # Test pins in the functional mode: 20% of the core period at the pin
 [[timing.port]]
 name = "scan_en"
