@@ -153,3 +153,12 @@ measured there.
      - 0
      - 0
      -
+   * - :doc:`engine_eco`
+     - engine
+     - ECO, whole sign-off without ``--record`` (FAIL: two pending rows to remove, record; open: ir)
+     - +37.5
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 3,901 um2 of cells
