@@ -162,3 +162,12 @@ measured there.
      - 0
      - 0
      - 3,901 um2 of cells
+   * - :doc:`top_eco`
+     - top
+     - ECO to legalization, not routed
+     - +5.3 (estimate)
+     - 0 (estimate)
+     - +5.1 (FF, estimate)
+     - not run
+     - not run
+     - 177 buffers, 79 hold buffers, 154 cells resized

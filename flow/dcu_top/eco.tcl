@@ -1,0 +1,175 @@
+# Top ECO
+
+source [file join [file dirname [info script]] .. scripts load_corners.tcl]
+foreach corner $corners {
+  read_liberty -corner $corner $::env(ENGINE_VIEWS)/dcu_engine_$corner.lib
+}
+load_stage 9_route
+drop_test_pin_setup
+
+set block [ord::get_db_block]
+set reports $stage_dir/reports
+set stop_after [expr {[info exists ::env(ECO_STOP)] ? $::env(ECO_STOP) : "route"}]
+
+# Extract the routed wires
+# The rules carry no via resistance, so the cuts get the kit's values, as in
+# the finish stage and at sign-off.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef $stage_dir/9_route.spef
+write_spef $spef
+foreach corner $corners {
+  read_spef -corner $corner $spef
+}
+report_corners "routed"
+report_check_types -max_slew -violators > $reports/eco_slew_before.rpt
+
+# Record every net's pins
+# A net whose cells moved, were resized or were added loses its wire below.
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set items {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend items [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        {*}[$inst getOrigin] [$inst getOrient]]
+    }
+    dict set pins [$net getName] [lsort $items]
+  }
+  return $pins
+}
+set pins_before [net_pins $block]
+set placed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend placed [$inst getName] [[$inst getMaster] getName]
+  }
+}
+
+# Move far clock sinks to the nearest leaf
+# Legalization after the tree left a few registers far from their leaf buffer
+# (u_rsp0/data[19] 40 um away, with 81 ps of clock slew at SS), so a register
+# more than 20 um from its leaf moves to the nearest leaf of the same tree.
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set dbu [$block getDbUnitsPerMicron]
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_* [$inst getName]]} {
+    lappend leaves $inst
+  }
+}
+set moves {}
+foreach leaf $leaves {
+  set net [[$leaf findITerm Y] getNet]
+  set tree [regsub {^clkbuf_leaf_[0-9]+_} [$leaf getName] ""]
+  lassign [centre $leaf] leaf_x leaf_y
+  foreach iterm [$net getITerms] {
+    set sink [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne "CLK" || ![string match SDF* [[$sink getMaster] getName]]} continue
+    lassign [centre $sink] x y
+    set distance [expr {(abs($x - $leaf_x) + abs($y - $leaf_y)) / double($dbu)}]
+    if {$distance <= 20} continue
+    set nearest ""
+    set best $distance
+    foreach other $leaves {
+      if {$other eq $leaf || [regsub {^clkbuf_leaf_[0-9]+_} [$other getName] ""] ne $tree} continue
+      lassign [centre $other] other_x other_y
+      set other_distance [expr {(abs($x - $other_x) + abs($y - $other_y)) / double($dbu)}]
+      if {$other_distance < $best} {
+        set nearest $other
+        set best $other_distance
+      }
+    }
+    if {$nearest ne "" && $best < 10} {
+      lappend moves [list $iterm $nearest $distance $best]
+    }
+  }
+}
+foreach move $moves {
+  lassign $move iterm nearest distance best
+  puts [format "eco: %s moves from a leaf %.1f um away to %s, %.1f um away" \
+    [[$iterm getInst] getName] $distance [$nearest getName] $best]
+  $iterm disconnect
+  $iterm connect [[$nearest findITerm Y] getNet]
+}
+
+# Open the incremental route
+# The layers and derates are the global route's own.
+remove_fillers
+set_routing_layers -signal M2-M8 -clock M4-M8
+set_global_routing_layer_adjustment M2-M6 0.25
+set_global_routing_layer_adjustment M7 0.0
+set_global_routing_layer_adjustment M8 1.0
+read_guides $stage_dir/route.guide
+global_route -start_incremental
+
+# Repair on the extracted wires
+# Changed nets are estimated from placement until they are routed again.
+repair_design -verbose
+repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap -verbose
+repair_hold 5 -max_buffer_percent 5
+report_corners "after repair"
+report_port_skew
+
+# Legalize the new and resized cells alone
+set locked {}
+foreach {name master} $placed {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] eq $master} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Clear the wires of the changed nets
+set pins_after [net_pins $block]
+set changed 0
+dict for {name items} $pins_after {
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $items} continue
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr changed
+}
+puts "eco: $changed nets changed"
+if {$stop_after eq "place"} {
+  save_stage 9_eco_placed
+  exit
+}
+
+# Route the changed nets
+global_route -end_incremental
+set_routing_layers -signal M2-M7 -clock M4-M7
+set drc_report $reports/eco_drc.rpt
+detailed_route -output_drc $drc_report -output_maze $stage_dir/logs/eco_maze.log -droute_end_iter 64 -verbose 1
+
+# Count what the router left
+set markers 0
+if {[file exists $drc_report]} {
+  set channel [open $drc_report]
+  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+puts "route: $markers DRC markers after the ECO"
+if {$markers} {
+  utl::error FLW 90 "the ECO route left $markers DRC markers, see $drc_report"
+}
+if {![design_is_routed]} {
+  utl::error FLW 91 "some nets are left unrouted after the ECO"
+}
+save_stage 9_eco
