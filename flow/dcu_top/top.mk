@@ -107,7 +107,7 @@ $(TOP_DIR)/8_global_route.odb: $(TOP_DIR)/7_cts.odb flow/dcu_top/route.tcl
 # so it takes fourteen threads. The count is fixed, since the router's result
 # depends on it.
 TOP_ROUTE_THREADS ?= 14
-$(TOP_DIR)/9_route.odb: BACKEND_THREADS = $(TOP_ROUTE_THREADS)
+$(TOP_DIR)/9_route.odb: private BACKEND_THREADS = $(TOP_ROUTE_THREADS)
 $(TOP_DIR)/9_route.odb: $(TOP_DIR)/8_global_route.odb flow/dcu_top/route.tcl
 	$(call top_backend,9_route,flow/dcu_top/route.tcl,ROUTE_STEP=detail)
 
