@@ -109,10 +109,12 @@ spef_of() {
 
 # Time one mode and corner
 # The engine alone first records the times its own constraints give at its
-# boundary cells, then the flat design is compared with them.
+# boundary cells. A first flat session finds the top's own reference registers
+# for its port delays, and the second times the flat design and compares it.
 run_pair() {
   local mode=$1 corner=$2 role status=0
-  for role in engine top; do
+  rm -f "$out/reference_${mode}_$corner.txt"
+  for role in engine reference top; do
     env FLAT_ROLE=$role MODE=$mode CORNER=$corner CLOCKS=$clocks FLAT_DIR="$out" \
       ENGINE_NETLIST="${netlist[dcu_engine]}" ENGINE_SPEF="$(spef_of dcu_engine $corner)" \
       TOP_NETLIST="${netlist[dcu_top]}" TOP_SPEF="$(spef_of dcu_top $corner)" \
@@ -144,7 +146,7 @@ status=0
 for pair in "${pairs[@]}"; do
   read -r mode corner <<< "$pair"
   result=$(cat "$out/${mode}_$corner.status" 2> /dev/null || echo missing)
-  grep -h '^flat:' "$out/${mode}_${corner}_engine.log" "$out/${mode}_${corner}_top.log" 2> /dev/null
+  grep -h '^flat:' "$out/${mode}_${corner}_engine.log" "$out/${mode}_${corner}_reference.log" "$out/${mode}_${corner}_top.log" 2> /dev/null
   if [ ! -f "$out/${mode}_$corner.summary" ]; then
     echo "flat: FAIL $mode $corner, no result (status $result), see $out/${mode}_${corner}_*.log"
     status=1

@@ -245,7 +245,32 @@ puts "flat: $mode $corner linked dcu_top with $engines, [llength [get_cells -hie
 if {$clocks eq "propagated"} {
   set ::clock_tree_built 1
 }
-read_sdc flow/dcu_top/$mode.sdc
+set sdc flow/dcu_top/$mode.sdc
+set reference_file $out/reference_${mode}_$corner.txt
+if {$role eq "top" && [file exists $reference_file]} {
+  # Count the port delays from the top's own registers
+  # Sign-off times the top with its engines and register files as blocks, so
+  # its reference register is the one nearest the mean of the top's own
+  # registers. Here every register would count, so the reference pins found by
+  # the reference session are written into a copy of the SDC.
+  set channel [open $sdc]
+  set text [read $channel]
+  close $channel
+  set channel [open $reference_file]
+  foreach line [split [string trim [read $channel]] \n] {
+    lassign $line clock pin
+    set text [string map [list "\[at_mean_arrival $clock\]" "\[list -clock $clock -reference_pin \[get_pins {$pin}\]\]"] $text]
+  }
+  close $channel
+  if {[regexp {at_mean_arrival} $text]} {
+    stop "$reference_file gives no reference pin for every at_mean_arrival in $sdc"
+  }
+  set sdc $out/top_${mode}_$corner.sdc
+  set channel [open $sdc w]
+  puts -nonewline $channel $text
+  close $channel
+}
+read_sdc $sdc
 if {[file exists flow/dcu_top/${mode}_mode.sdc]} {
   read_sdc flow/dcu_top/${mode}_mode.sdc
 }
@@ -263,6 +288,41 @@ puts "flat: $mode $corner clocks $clocks, $gates held clock gates freed"
 
 set missing [unannotated_nets]
 puts "flat: $mode $corner parasitics, [llength $missing] loaded nets without them"
+
+if {$role eq "reference"} {
+  # Find the top's reference registers
+  # Registers inside the engines and the register files' clock pins are left
+  # out, as sign-off leaves out blocks.
+  set channel [open $reference_file w]
+  if {$clocks eq "propagated"} {
+    dict for {clock pins} [::clock_arrival::latencies] {
+      set own {}
+      set all {}
+      dict for {pin corners} $pins {
+        set seconds [lindex [dict values $corners] 0]
+        lappend all $seconds
+        set name [get_full_name $pin]
+        if {[lsearch -exact $engines [lindex [split $name /] 0]] >= 0} continue
+        if {[string match fakeregfile* [get_property [$pin instance] ref_name]]} continue
+        lappend own [list $seconds $name]
+      }
+      if {![llength $own]} {
+        stop "no register of the top's own is clocked by $clock"
+      }
+      set mean [expr {[tcl::mathop::+ {*}[lmap item $own {lindex $item 0}]] / [llength $own]}]
+      set nearest [lindex [lsort -real -index 0 [lmap item $own {list [expr {abs([lindex $item 0] - $mean)}] [lindex $item 1]}]] 0 1]
+      if {[llength [get_pins -quiet $nearest]] != 1} {
+        stop "the reference pin $nearest cannot be found again by name"
+      }
+      puts $channel [list $clock $nearest]
+      puts [format "flat: %s %s %s counts from %s, mean %.1f ps over %d top registers (%.1f ps over all %d)" \
+        $mode $corner $clock $nearest [ps $mean] [llength $own] [ps [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]] \
+        [llength $all]]
+    }
+  }
+  close $channel
+  exit 0
+}
 
 # Sum up setup and hold
 set setup_wns [ps [sta::worst_slack_cmd max]]
