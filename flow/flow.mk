@@ -108,10 +108,9 @@ engine_backend = @mkdir -p $(ENGINE_DIR)/logs $(ENGINE_DIR)/reports && \
 	$(BACKEND_ENV) $(TIMED) $(OPENROAD) -no_init -exit -threads $(BACKEND_THREADS) \
 	-log $(ENGINE_DIR)/logs/$(1).log flow/scripts/$(2).tcl
 
-.PHONY: engine-cts engine-route engine-eco engine-final engine-views engine-signoff
+.PHONY: engine-cts engine-route engine-final engine-views engine-signoff
 engine-cts: $(ENGINE_DIR)/7_cts.odb
 engine-route: $(ENGINE_DIR)/9_route.odb
-engine-eco: $(ENGINE_DIR)/9_eco.odb
 engine-final: $(ENGINE_DIR)/final.gds
 engine-views: $(ENGINE_VIEWS)/dcu_engine.lef $(ENGINE_VIEWS)/dcu_engine_TT.lib $(ENGINE_VIEWS)/dcu_engine_FF.lib
 
@@ -122,16 +121,8 @@ $(ENGINE_DIR)/7_cts.odb: $(ENGINE_DIR)/6_detail_place.odb flow/scripts/cts.tcl f
 $(ENGINE_DIR)/9_route.odb: $(ENGINE_DIR)/7_cts.odb flow/scripts/route.tcl
 	$(call engine_backend,9_route,route)
 
-# The ECO stage edits the routed engine for the sign-off misses and routes the
-# changed nets. Its router runs on four threads, the count its result was
-# judged at, since the result depends on the count.
-ENGINE_ECO_THREADS ?= 4
-$(ENGINE_DIR)/9_eco.odb: private BACKEND_THREADS = $(ENGINE_ECO_THREADS)
-$(ENGINE_DIR)/9_eco.odb: $(ENGINE_DIR)/9_route.odb flow/scripts/eco.tcl
-	$(call engine_backend,9_eco,eco)
-
 # The finish stage writes the database, DEF, netlist and GDS together.
-$(ENGINE_DIR)/final.odb: $(ENGINE_DIR)/9_eco.odb flow/scripts/finish.tcl
+$(ENGINE_DIR)/final.odb: $(ENGINE_DIR)/9_route.odb flow/scripts/finish.tcl
 	$(call engine_backend,10_finish,finish)
 
 $(ENGINE_DIR)/final.gds: $(ENGINE_DIR)/final.odb ;

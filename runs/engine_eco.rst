@@ -1,10 +1,12 @@
-Engine ECO
-==========
+Engine ECO on the earlier layout
+================================
 
-The routed engine missed sign-off in two places (see :doc:`engine_signoff`): setup by 3.0 ps at ``in_data[205]``, where
-the hold repair's 15 ps margin had left five hold buffers on the input, and slew by 14 ps at ``_0864_/A``, an INVx1 at the
-end of a 71 um wire from the QN of ``in_data_q[211]``. The ECO stage (``flow/scripts/eco.tcl``, ``make engine-eco``)
-edits the routed database ``9_route.odb`` for both and writes ``9_eco.odb``, which the finish stage reads.
+The engine routed in stages before the clean build missed sign-off in two places (see :doc:`engine_signoff`): setup by
+3.0 ps at ``in_data[205]``, where the hold repair's 15 ps margin had left five hold buffers on the input, and slew by 14 ps
+at ``_0864_/A``, an INVx1 at the end of a 71 um wire from the QN of ``in_data_q[211]``. An ECO script edited that routed
+database (``9_route.odb``) for both and was signed off. The engine that ``make signoff`` then built from a clean checkout
+has neither miss (see :doc:`release_signoff`), so the script was taken out of the flow again, and both rows left
+``signoff/pending``. This record keeps what the ECO showed about routing a changed engine.
 
 Edits
 -----
@@ -34,10 +36,10 @@ threads, the router cleared them in its fourth pass:
    [INFO DRT-0199]   Number of violations = 0.
    route: 0 DRC markers after the ECO
 
-It took 1 h 13 min and 11.2 GB, with other runs sharing the machine. A second run that cleared every wire and routed
-the whole engine again on the kept guides had 8,886 violations after its first pass (32 min) and 5,034 at 70% of its second,
-and was stopped. The stage therefore keeps the wires, and its router runs on four threads, the count at which this
-result was reached.
+It took 1 h 13 min and 11.2 GB on four threads, with other runs sharing the machine. A second run that cleared every
+wire and routed the whole engine again on the kept guides had 8,886 violations after its first pass (32 min) and 5,034
+at 70% of its second, and was stopped. An ECO that keeps the wires therefore costs about as much as the engine's whole
+detailed routing (34 min on six threads), because pin access and the first pass cover the whole die.
 
 Results
 -------
@@ -70,12 +72,13 @@ The ECO database was finished and signed off whole in a separate checkout, witho
      - 201,563 um, 303,754
 
 Sign-off passed the slack and electrical checks except for their rows in ``signoff/pending``, which it asked to have
-removed (``nothing fails under the pending row``). Both rows are gone with this stage. The run gave SIGNOFF FAIL for
-that reason and because ``runs/signoff.csv`` still holds the routed engine's setup figure (-3.0 ps against +37.5 ps), which
-the next whole run with ``--record`` replaces. DRC (36 of 117 windows), LVS, equivalence, gatesim (20 of 20) and the mutant
-bars pass. The drop is unchanged and stays listed.
+removed (``nothing fails under the pending row``), and gave SIGNOFF FAIL for that reason and because ``runs/signoff.csv``
+held the earlier setup figure (-3.0 ps against +37.5 ps). DRC (36 of 117 windows), LVS, equivalence, gatesim (20 of 20)
+and the mutant bars pass. The drop is unchanged.
 
-What was not run
-----------------
+Outcome
+-------
 
-The ECO database has not been through ``make signoff`` end to end, and the top has not been built on its views.
+The clean build's engine differs from the one edited here (3,900.3 um2 of cells and 201,720 um of wire, against 3,900.6
+um2 and 201,559 um), and its sign-off finds no setup or slew miss. The ECO named cells and nets of the earlier layout, so
+it was not kept as a stage of the flow.

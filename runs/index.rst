@@ -154,8 +154,8 @@ measured there.
      - 0
      -
    * - :doc:`engine_eco`
-     - engine
-     - ECO, whole sign-off without ``--record`` (FAIL: two pending rows to remove, record; open: ir)
+     - engine (earlier layout)
+     - ECO, whole sign-off without ``--record`` (FAIL: two pending rows to remove, record; open: ir); not kept
      - +37.5
      - 0
      - +6.7 (FF)

@@ -1,7 +1,7 @@
 # Engine finish
 
 source [file join [file dirname [info script]] load_corners.tcl]
-load_stage 9_eco
+load_stage 9_route
 
 set block [ord::get_db_block]
 set reports $stage_dir/reports
