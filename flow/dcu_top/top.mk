@@ -69,7 +69,7 @@ top-sources: $(TOP_DIR)/2_pdn.odb
 	cp $(TOP_DIR)/power_sources.toml flow/dcu_top/power_sources.toml
 
 # Back end
-# These stages time the slow and fast corners together on six threads, pinned
+# These stages time the slow and fast corners together, on six threads unless set below, pinned
 # to the cores in TOP_CPUS when it is set (taskset's list, such as 9-14).
 BACKEND_THREADS ?= 6
 TOP_CPUS ?=
@@ -104,10 +104,10 @@ $(TOP_DIR)/8_global_route.odb: $(TOP_DIR)/7_cts.odb flow/dcu_top/route.tcl
 	  ROUTE_SETUP_LIMIT=$(TOP_ROUTE_SETUP_LIMIT) ROUTE_HOLD_LIMIT=$(TOP_ROUTE_HOLD_LIMIT))
 
 # Detailed routing of the top has three times the engine's wire and runs alone,
-# so it takes fourteen threads. The count is fixed, since the router's result
-# depends on it.
+# so it takes fourteen threads, and so do the clock tree and global routing
+# before it. The counts are fixed, since the results depend on them.
 TOP_ROUTE_THREADS ?= 14
-$(TOP_DIR)/9_route.odb: private BACKEND_THREADS = $(TOP_ROUTE_THREADS)
+$(TOP_DIR)/7_cts.odb $(TOP_DIR)/8_global_route.odb $(TOP_DIR)/9_route.odb: BACKEND_THREADS = $(TOP_ROUTE_THREADS)
 $(TOP_DIR)/9_route.odb: $(TOP_DIR)/8_global_route.odb flow/dcu_top/route.tcl
 	$(call top_backend,9_route,flow/dcu_top/route.tcl,ROUTE_STEP=detail)
 
