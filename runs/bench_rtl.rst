@@ -161,3 +161,92 @@ new bench's ``mix`` run::
 
 A second bench does not count at a release (``--release``), where the figures of the design's bench alone apply. The
 engine's configuration (``signoff/dcu_engine.toml``) has no such bench, and its mutant check was not run again.
+
+The engine's configuration (``signoff/dcu_engine.toml``) runs the same ten runs of ``dcu_tb``, with the engine standing as
+``dut.u_engine0`` to ``dut.u_engine3``, and draws its mutants in the engine's RTL alone.
+``signoff run signoff/dcu_engine.toml --only design,bench,coverage,mutants -j 2`` passed with five survivors::
+
+    survivor 1 (all): rtl/engine/dcu_engine.sv:247: the value after 'if (!core_reset_n) begin' inverted, in the logic of in_credit
+    survivor 4 (all): rtl/common/dcu_sram_2p.sv:18: u_rob.issue_valid stuck at 1 at pin ren_in of u_rob.g_bank[1].u_sram.g_128.u_macro
+    survivor 23 (all): rtl/engine/dcu_rob.sv:148: u_counters.rst_n stuck at 1 in 'if (!rst_n) begin', in the logic of u_rob.poisoned_released
+    survivor 103 (control): rtl/common/dcu_reg_bridge.sv:144: 'ring_state == RING_REQUEST && ring_req && ack_seen' stuck at 1 ...
+    survivor 110 (control): rtl/engine/dcu_decoder.sv:534: '!check_error' stuck at 1 in 'check_valid && !check_error', in the logic of u_counters.crc_error
+
+The testbench let an engine's CRC error counter read anything up to its CRC and format errors together, because the words of
+a format-error line are undefined. The reference model (``model/dcu_model.py``) checks the format ahead of the CRC and counts
+a poisoned line under one cause, so a closed or malformed line is never a CRC error. ``tb/dcu_tb_model.svh`` now counts the
+same way, and the CRC error counter must read exactly the number of CRC lines. It keeps an open range only while a line of
+unknown result has been counted, as before. This catches survivor 110, which also counted a format-error line whose CRC field
+did not match. Planted by hand in a copy of the RTL, it fails ``errors`` at its first counter read and ``core_reset`` after
+the late responses::
+
+    BENCH FAIL errors: engine 0 CRC errors reads status 0 value 91, expected status 0 and 37 to 37 (core cycle 2218, time 1969000)
+    BENCH FAIL late responses: engine 0 CRC errors reads status 0 value 27, expected status 0 and 9 to 9 (core cycle 12454, time 11059000)
+
+The other four survivors change nothing that the interface lets you see, so none of them has a test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Effect
+   * - 1, ``in_credit`` high during a core reset
+     - The engine's reset pin flop and the top's reset tap leave reset on the same edge, so the distributor takes the reset
+       value as a returned credit and counts 65 FIFO credits instead of 64. The input FIFO holds 64 rows and a read-ahead of
+       three entries, so no beat is lost or reordered. Only the beat at which ``rsp_ready`` falls while one engine is
+       overloaded by one-beat lines moves by one, and the interface gives no figure for it. A copy with the mutant and a
+       monitor on the distributor's count read a peak of 65 for every engine in ``mix`` and ``core_reset``, and both runs
+       passed without the FIFO's overflow assertion.
+   * - 4, read enable of the reorder buffer's bank 1 stuck at 1
+     - The extra reads fall only in cycles after which ``beat_valid`` is low, and ``eg_data`` is loaded through a clock gate
+       that ``beat_valid`` enables, so no output ever takes one. This is a read that no output uses, but the check did not
+       set it aside, because its analysis (``mutants/proofs/spread4.log``) reports a difference in frame 0.
+   * - 23, ``poisoned_released`` without its reset
+     - The flop takes ``second && issue_poison`` in reset instead of 0. ``issue_valid`` clears at the first reset edge, so the
+       flop is low from the second edge on, and the counter is cleared at every reset edge. Only a core reset of one cycle
+       could leave a count, and the interface requires ``core_rst_n`` to be held low for at least four. The proof stopped at
+       its frame limit.
+   * - 103, the answer captured in every ring cycle
+     - The held answer changes after the acknowledge only when a core reset ends before the core sees ``req`` low. The core
+       then refuses the request that is still high and sets the refused bit, so the status becomes 1 where it could
+       otherwise be 0. The interface answers a core reset during an access with status 1, so either status is correct.
+
+The effects of 4, 23 and 103 were found by reading the RTL. The mutant runs of the check show that all ten runs pass with
+each of them, and none of them was planted by hand or given a shadow check.
+
+Both configurations were then run with ``--only design,bench,coverage,mutants -j 2`` and passed design, bench, coverage and
+mutants. Lock was not run. The engine's before column is from the same command on the unchanged testbench, and the top's
+from the run recorded above, which was not repeated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Before
+     - After
+   * - Engine, caught over all modules
+     - 27 of 30 (survivors 1, 4 and 23)
+     - 27 of 30 (survivors 1, 4 and 23)
+   * - Engine, caught in control logic
+     - 18 of 20 (survivors 103 and 110)
+     - 19 of 20 (survivor 103), 110 caught in ``random``
+   * - Engine, coverage of lines and branches
+     - 100% of 472 and 202
+     - 100% of 472 and 202
+   * - Engine, simulation of the ten runs
+     - 8.4 s
+     - 8.1 s
+   * - Top, caught over all modules
+     - 30 of 30 (29 by the design's bench alone)
+     - 30 of 30 (29 by the design's bench alone)
+   * - Top, caught in control logic
+     - 18 of 20 (survivors 91 and 107)
+     - 18 of 20 (survivors 91 and 107)
+   * - Top, coverage of lines and branches
+     - 100% of 727 and 288
+     - 100% of 727 and 288
+   * - Top, simulation of the design's ten runs
+     - 8.3 s
+     - 6.8 s
+
+The engine's survivors 1, 4, 23 and 103, and the top's 91 and 107, remain open.

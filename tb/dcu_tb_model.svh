@@ -101,8 +101,7 @@
   int count_framing;
   int count_released [4];
   int count_poisoned [4];
-  int count_crc_low [4];
-  int count_crc_high [4];
+  int count_crc [4];
   int count_format [4];
   int count_conflict [4];
   bit count_format_unsure [4];
@@ -122,8 +121,7 @@
     end else begin
       count_released[hop-1]      = 0;
       count_poisoned[hop-1]      = 0;
-      count_crc_low[hop-1]       = 0;
-      count_crc_high[hop-1]      = 0;
+      count_crc[hop-1]           = 0;
       count_format[hop-1]        = 0;
       count_conflict[hop-1]      = 0;
       count_format_unsure[hop-1] = 1'b0;
@@ -200,17 +198,17 @@
     expect_line[port][slot] = line;
     delivered_waiting[port]++;
 
+    // Count a poisoned line under one cause
+    // The format is checked ahead of the CRC, as in the reference model, so a
+    // closed or malformed line is never a CRC error, whatever its CRC field.
     if (closed) begin
       count_format[port]++;
-      count_crc_high[port]++;
     end else if (!line.poison_known) begin
       count_format_unsure[port] = 1'b1;
     end else if (line.poison && line.data_known) begin
-      count_crc_low[port]++;
-      count_crc_high[port]++;
+      count_crc[port]++;
     end else if (line.poison) begin
       count_format[port]++;
-      count_crc_high[port]++;
     end
   endfunction
 

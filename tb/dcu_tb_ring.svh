@@ -291,8 +291,8 @@
         2: low = count_released[e];
         3: low = count_poisoned[e];
         4: begin
-          low = count_crc_low[e];
-          high = count_format_unsure[e] ? 65535 : count_crc_high[e];
+          low = count_crc[e];
+          high = count_format_unsure[e] ? 65535 : count_crc[e];
           return 1'b1;
         end
         5: begin
