@@ -130,6 +130,9 @@ $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb ;
 
 # Whole sign-off of the top
 # The levels check reads the engine's own whole run from build/signoff. The
-# power and drop analysis is timed at TT, whose view no flow stage needs.
+# power and drop analysis is timed at TT, whose view no flow stage needs. Its
+# DRC takes most of the run and only the own checks run beside it, so it takes twelve
+# threads.
+TOP_SIGNOFF_THREADS ?= 12
 top-signoff: $(TOP_DIR)/final.gds $(TOP_VIEWS)/dcu_engine_TT.lib
-	$(pin_cores) signoff run signoff/dcu_top.toml --out $(TOP_SIGNOFF) -j $(BACKEND_THREADS) --record
+	$(pin_cores) signoff run signoff/dcu_top.toml --out $(TOP_SIGNOFF) -j $(TOP_SIGNOFF_THREADS) --record
