@@ -171,3 +171,21 @@ measured there.
      - not run
      - not run
      - 177 buffers, 79 hold buffers, 154 cells resized
+   * - :doc:`release_signoff`
+     - engine
+     - ``make signoff`` from a clean checkout, whole sign-off (OPEN: ir)
+     - +15.8
+     - 0
+     - +2.4 (FF)
+     - 0
+     - 0
+     - 3,900 um2 of cells, 55.9% utilization
+   * - :doc:`release_signoff`
+     - top
+     - ``make signoff`` from a clean checkout, whole sign-off (OPEN: ir, slack, clocks, electrical, levels)
+     - -74.5
+     - -4,164
+     - -4.9 (FF)
+     - 0
+     - 0 judged markers
+     - 6,122 um2 of cells, 35,625 cells

@@ -7,19 +7,19 @@ dcu_engine,bench_latency_engine2,18
 dcu_engine,bench_latency_engine3,18
 dcu_engine,bench_lines_per_kcycle,2000
 dcu_engine,bench_min_credit_grant,8
-dcu_engine,cell_area_um2,3900.54
+dcu_engine,cell_area_um2,3900.31
 dcu_engine,core_area_um2,10791.1
 dcu_engine,die_area_um2,11389.2
 dcu_engine,excepted_endpoints,312
 dcu_engine,exceptions,12
-dcu_engine,hold_slack_ns,0.006742
+dcu_engine,hold_slack_ns,0.002438
 dcu_engine,max_delays_ns,10.8888
 dcu_engine,period_ns,0.8888
-dcu_engine,power_mw,88.7189
-dcu_engine,setup_slack_ns,-0.00303
+dcu_engine,power_mw,88.717
+dcu_engine,setup_slack_ns,0.015794
 dcu_engine,synth_cells,24624
 dcu_engine,timed_endpoints,17944
-dcu_engine,wire_length_um,201555
+dcu_engine,wire_length_um,201721
 dcu_top,bench_cycles,3165
 dcu_top,bench_decode_width,8
 dcu_top,bench_latency_engine0,18
@@ -28,17 +28,17 @@ dcu_top,bench_latency_engine2,18
 dcu_top,bench_latency_engine3,18
 dcu_top,bench_lines_per_kcycle,2000
 dcu_top,bench_min_credit_grant,8
-dcu_top,cell_area_um2,6083.88
+dcu_top,cell_area_um2,6121.94
 dcu_top,core_area_um2,58755.8
 dcu_top,die_area_um2,59854
 dcu_top,excepted_endpoints,320
 dcu_top,exceptions,17
-dcu_top,hold_slack_ns,-0.022733
+dcu_top,hold_slack_ns,-0.004854
 dcu_top,max_delays_ns,15.8888
 dcu_top,period_ns,0.8888
-dcu_top,power_mw,417.225
-dcu_top,setup_slack_ns,-0.07212
+dcu_top,power_mw,417.402
+dcu_top,setup_slack_ns,-0.074544
 dcu_top,synth_cells,22331
 dcu_top,throughput_pct,100
 dcu_top,timed_endpoints,40552
-dcu_top,wire_length_um,549811
+dcu_top,wire_length_um,555373
