@@ -7,13 +7,16 @@ GDS, signed the top off, and ran the own checks. Steps without a dependency ran 
 the engine's build, the engine's sign-off beside the top's build, the own checks beside the top's sign-off). Other runs
 shared the machine during the engine's routing.
 
-While the top was being built, the clone was moved forward to commit a012217. No file that a build step reads changed
-between the two commits, so every database, netlist and view comes from the flow as committed at dafed39. The later
-commit brought the sign-off configuration and the checks that ran after it: the engine's two pending rows removed, the
-second bench of design rules, and flat timing counted from the top's own registers. The script was held after the top's
-finish stage until ``signoff/pending`` listed the top's misses as the finish stage's extraction showed them (commit
-f2fc5e4), and then let go on. The finish stage's port skew (42.3 ps) and slew count (491 pins) came within 2 ps and 15
-pins of sign-off's, and a short script timed the clock pins at TT (70.3 ps at one register, as sign-off found).
+While the top was being built, the clone was moved forward to commit a012217 before the engine's second sign-off, and to
+f2fc5e4 before the top's sign-off. The tool scripts that the build steps read did not change between these commits, and
+the make files changed only in thread counts and an ECO target that no step used: the top's clock tree and global routing now name the fourteen threads they
+ran on here, and the top's sign-off takes twelve. So every database, netlist and view comes from the flow as committed
+at dafed39. The later commits brought the sign-off configuration and the checks that ran after them: the engine's two
+pending rows removed, the second bench of design rules, the testbench's exact CRC error count, flat timing counted from the top's own registers, and the top's
+misses in ``signoff/pending``. For the last, the script was held after the top's finish stage until the rows matched
+the finish stage's extraction, and then let go on. That extraction's slew count (491 pins at SS) came within 15 pins of
+sign-off's, its port registers stayed within the bar as at sign-off, and a short STA session outside the flow found the
+one clock pin over 60 ps at TT that sign-off found.
 
 Engine
 ------
