@@ -67,8 +67,8 @@ The project needs these installed tools, and copies none of their files:
 `make check` is the test that CI runs (`.ci/run`). It runs the reference model's self-check, the testbench and the lock on both levels, coverage and
 mutants, the engine's flow through detailed placement with its checks (unconstrained endpoints, constraints that
 match nothing, illegal macros, open supply pins, and the floorplan and scan targets), the top's synthesis, the engine's views
-and the early sign-off of both levels. It took 19 min 22 s on a clean checkout with an empty HOME (commit 8eff993) while the
-top's detailed routing shared the machine.
+and the early sign-off of both levels. It took 20 min 52 s on a clean checkout with an empty HOME (commit 295c580), with nothing
+else running.
 
 ## Make targets
 
