@@ -132,7 +132,7 @@ sideband mutant in ``mix``. The bridges are flattened away, so the bridge checke
 and the two bridge mutants still survive. Their rules are checked on the RTL in every coverage run instead.
 
 ``signoff run signoff/dcu_top.toml --only lock,design,bench,coverage,mutants -j 2`` passed design, bench, coverage and
-mutants before and after the change (lock has no ``../shared/lock`` to compare). The sideband mutant is now caught in the
+mutants before and after the change (lock was not applicable in that checkout). The sideband mutant is now caught in the
 new bench's ``mix`` run::
 
     BENCH FAIL dcu_tb.dut.u_engine1.u_in_fifo: sideband row gates 0000000004000000 raised while the data banks write nothing (core cycle 3956, time 3513000)
