@@ -190,22 +190,252 @@ M8 and M9 mesh, joined to the engines' M6 pins from M7. The SRAMs alone draw 92 
 top grid, because the drops of the two levels add. The top is fed at source points on its M9 straps, for each rail at a pitch
 of 40 um, standing for the package bumps. They are listed in ``flow/dcu_top/power_sources.toml``.
 
-Note that ``signoff`` adds the SRAM figures above to each register file's Liberty power (about 6.2 mW on the workload), so
-its drop analysis draws 8.2 mW from each 64x64 file and 9.2 mW from each 128x64 file. ``make check-ir`` repeats the analysis
-with the register files at the figures above alone and the logic at the power of the level's sign-off run.
+Note that ``signoff`` draws each register file's Liberty power in its drop analysis (about 6.2 mW on the workload), which is
+already above the figures here, so nothing is added to it. ``make check-ir`` repeats the analysis with the register files at
+the figures above and the logic at the power of the level's sign-off run.
+
+Inside the engine, the register files' supply rails run on M4 across their whole width and are picked up by M5 straps that
+reach the M6 straps. The drop at a file is set by how far its current runs along its own rails to a strap, so it is the
+same at all four FIFO files. The 64x64 file has 18 rails a net against the 128x64's 45, so its straps stand every 1.35 um
+and the 128x64's every 2.7 um. A pitch of 0.9 um over the FIFO files left too few M5 tracks for the input nets that cross
+the lower files.
 
 Clocks and test
 ---------------
 
 ``core_clk`` enters at the south centre. The top's tree balances the engines' clock pins, allowing for the insertion delay
-in their timing views, against the top's own flip-flops. SRAM clock pins hang on the register tree. Clock gates, SRAMs and
-synchronizers are instantiated through the wrappers ``dcu_clock_gate`` (ICGx1), ``dcu_sram_2p`` and ``dcu_sync``.
+in their timing views, against the top's own flip-flops, so every picosecond of the engine's insertion delay is delay that
+the top adds to its own flip-flops. SRAM clock pins hang on the register tree. Clock gates, SRAMs and synchronizers are
+instantiated through the wrappers ``dcu_clock_gate`` (ICGx1), ``dcu_sram_2p`` and ``dcu_sync``. In the engine, a clock gate
+with more than 40 flip-flops is split before the tree is built into copies of ICGx4 with the same inputs, one for each group
+of at most 40 of its flip-flops by location, each placed at the middle of its group.
 
-Full scan is inserted in the flow. Flip-flops are swapped to scan flip-flops after the floorplan and stitched by location
-after placement, in chains of one clock domain each: four ``core_clk`` chains and one ``ring_clk`` chain at each level, every
-chain on its own top-level pins. The kit's scan flip-flop has only an inverted output, so a chain with an odd number of
+Full scan is inserted in the flow. Flip-flops are swapped to scan flip-flops after the floorplan and stitched after
+placement, in chains of one clock domain each: four ``core_clk`` chains and one ``ring_clk`` chain at each level, every
+chain on its own top-level pins. Within a chain the flip-flops are kept together by the clock gate that clocks them and
+ordered by location within it, so that a shift path launches and captures on one branch of the tree. The kit's scan flip-flop has only an inverted output, so a chain with an odd number of
 flip-flops inverts. Clock gates take ``scan_en`` on their test-enable pin. In shift mode ``test_mode`` holds the resets
 inactive. No chain ends on a synchronizer's first stage.
+
+Partition budgets
+-----------------
+
+Every engine port meets a flip-flop at the engine's pin, and the top meets it with a flip-flop of its own, so a path
+across the boundary runs from one level's register to the other's. The engine's constraints give each group of ports the
+time that the top may use outside the engine, as an input or output delay counted from the mean clock arrival at the
+engine's registers. The latest time bounds setup and the earliest bounds hold: an input arrives between the two, and an
+output must hold its old value until the earliest time and settle by the latest. A negative earliest time on an output
+means that the top captures it after the engine's mean clock edge, so the engine must hold the output that much longer.
+
+The budgets come from the routed top of the clean build (run ``release_signoff`` in ``runs/``), timed flat with its four
+engines in both modes at SS and FF. For each group, the routed figure is the latest and the earliest time that the top
+used at the engine's boundary cells, over the near engines (0 and 3) and the far ones (1 and 2) and both corners. The
+latest time is that figure plus 10% of the period, and the earliest is the figure less 15 ps, both rounded outward to
+5 ps. The 10% leaves the top room to change its routing and repair, and the 15 ps covers the engine's port registers
+moving against its mean arrival and the 4 to 6 ps by which flat timing reads hold worse than the engine alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Mode
+     - Earliest (ps)
+     - Routed earliest (ps)
+     - Latest (ps)
+     - Routed latest (ps)
+   * - in beats (input, ``core_clk``)
+     - ``in_valid``, ``in_raw``, ``in_last``, ``in_poison``, ``in_data[*]``, ``in_slot[*]``
+     - func
+     - 40
+     - 56.0 (near, FF)
+     - 660
+     - 568.5 (far, SS)
+   * -
+     -
+     - shift
+     - 30
+     - 45.9 (near, FF)
+     - 1545
+     - 541.0 (far, SS)
+   * - in credit (output, ``core_clk``)
+     - ``in_credit``
+     - func
+     - -40
+     - -23.1 (near, SS)
+     - 380
+     - 290.1 (far, SS)
+   * -
+     -
+     - shift
+     - -30
+     - -11.5 (near, FF)
+     - 1320
+     - 317.5 (far, SS)
+   * - eg beats (output, ``core_clk``)
+     - ``eg_valid``, ``eg_last``, ``eg_poison``, ``eg_data[*]``
+     - func
+     - -75
+     - -59.4 (far, SS)
+     - 480
+     - 388.9 (far, SS)
+   * -
+     -
+     - shift
+     - -50
+     - -33.7 (far, SS)
+     - 1420
+     - 416.4 (far, SS)
+   * - eg credit (input, ``core_clk``)
+     - ``eg_credit``
+     - func
+     - 75
+     - 92.9 (near, FF)
+     - 480
+     - 388.2 (far, SS)
+   * -
+     -
+     - shift
+     - 65
+     - 82.8 (near, FF)
+     - 1365
+     - 360.7 (far, SS)
+   * - core rst n (input, ``core_clk``)
+     - ``core_rst_n``
+     - func
+     - 60
+     - 77.3 (near, FF)
+     - 355
+     - 261.1 (far, SS)
+   * -
+     -
+     - shift
+     - 50
+     - 67.2 (near, FF)
+     - 1235
+     - 233.7 (far, SS)
+   * - ring in (input, ``ring_clk``)
+     - ``ring_in_valid``, ``ring_in_data[*]``
+     - func
+     - 35
+     - 54.3 (near, FF)
+     - 745
+     - 240.3 (far, SS)
+   * -
+     -
+     - shift
+     - 35
+     - 54.3 (near, FF)
+     - 1245
+     - 240.3 (far, SS)
+   * - ring out (output, ``ring_clk``)
+     - ``ring_out_valid``, ``ring_out_data[*]``
+     - func
+     - -65
+     - -45.9 (near, SS)
+     - 805
+     - 300.7 (near, SS)
+   * -
+     -
+     - shift
+     - -65
+     - -45.9 (near, SS)
+     - 1305
+     - 300.7 (near, SS)
+   * - ring rst n (input, ``ring_clk``)
+     - ``ring_rst_n``
+     - func
+     - 45
+     - 62.7 (near, FF)
+     - 795
+     - 292.8 (far, SS)
+   * -
+     -
+     - shift
+     - 45
+     - 62.7 (near, FF)
+     - 1295
+     - 292.8 (far, SS)
+   * - scan in (input, ``core_clk``)
+     - ``scan_in[0]``, ``scan_in[1]``, ``scan_in[2]``, ``scan_in[3]``
+     - func
+     - 45
+     - 63.6 (near, FF)
+     - 545
+     - 454.9 (far, SS)
+   * -
+     -
+     - shift
+     - 35
+     - 53.5 (near, FF)
+     - 4250
+     - 3249.7 (far, SS)
+   * - scan out (output, ``core_clk``)
+     - ``scan_out[0]``, ``scan_out[1]``, ``scan_out[2]``, ``scan_out[3]``
+     - func
+     - -15
+     - 3.8 (near, SS)
+     - 525
+     - 431.4 (far, SS)
+   * -
+     -
+     - shift
+     - 5
+     - 22.8 (near, FF)
+     - 4285
+     - 3281.2 (far, SS)
+   * - ring scan in (input, ``ring_clk``)
+     - ``scan_in[4]``
+     - func
+     - 25
+     - 40.6 (near, FF)
+     - 2720
+     - 2216.7 (far, SS)
+   * -
+     -
+     - shift
+     - 25
+     - 40.6 (near, FF)
+     - 4220
+     - 3216.7 (far, SS)
+   * - ring scan out (output, ``ring_clk``)
+     - ``scan_out[4]``
+     - func
+     - 25
+     - 44.0 (near, FF)
+     - 2750
+     - 2249.6 (far, SS)
+   * -
+     -
+     - shift
+     - 25
+     - 44.0 (near, FF)
+     - 4250
+     - 3249.6 (far, SS)
+   * - test (input, ``core_clk``)
+     - ``scan_en``, ``test_mode``
+     - func
+     - 115
+     - 130.7 (far, FF)
+     - 555
+     - 462.8 (near, SS)
+   * -
+     -
+     - shift
+     - 105
+     - 120.6 (far, FF)
+     - 1440
+     - 435.3 (near, SS)
+
+The table is kept in ``flow/dcu_engine/budgets.tcl``, which both of the engine's SDC files read, and its figures stand again
+in ``signoff/dcu_engine.toml``. Both modes hold the test pins, so their figures were taken with the hold lifted, and in
+shift mode from the top's functional delay at its pin. They switch only at the shift clock, and the engine's flow therefore
+does not time their setup at ``core_clk``, only their hold.
+
+Flat timing (``make check-flat-timing``) reports, for every group and every engine, the budget, the flat figure and the
+margin between them, at SS and FF in both modes, and fails on any negative margin. It also times the engine alone against
+the same table and fails where the engine misses it. You can check a changed table before it is committed by setting
+``FLAT_BUDGETS`` to its path.
 
 Latency and throughput
 ----------------------

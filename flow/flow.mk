@@ -52,7 +52,7 @@ engine-stitch: $(ENGINE_DIR)/5_scan_stitch.odb
 engine-place: $(ENGINE_DIR)/6_detail_place.odb
 engine-timing: $(ENGINE_DIR)/reports/timing.rpt
 
-$(ENGINE_DIR)/1_floorplan.odb: $(ENGINE_DIR)/synth.v flow/dcu_engine/func.sdc flow/scripts/floorplan.tcl flow/scripts/load.tcl flow/scripts/checks.tcl
+$(ENGINE_DIR)/1_floorplan.odb: $(ENGINE_DIR)/synth.v flow/dcu_engine/func.sdc flow/dcu_engine/budgets.tcl flow/scripts/floorplan.tcl flow/scripts/load.tcl flow/scripts/checks.tcl
 	$(call engine_stage,1_floorplan,floorplan)
 
 $(ENGINE_DIR)/2_pdn.odb: $(ENGINE_DIR)/1_floorplan.odb flow/scripts/pdn.tcl
@@ -129,7 +129,7 @@ $(ENGINE_DIR)/final.gds: $(ENGINE_DIR)/final.odb ;
 
 # Each corner's Liberty is written in a session of its own, and the SS one
 # writes the LEF, netlist and SDC as well.
-$(ENGINE_VIEWS)/dcu_engine_%.lib: $(ENGINE_DIR)/final.odb flow/scripts/views.tcl flow/dcu_engine/func.sdc
+$(ENGINE_VIEWS)/dcu_engine_%.lib: $(ENGINE_DIR)/final.odb flow/scripts/views.tcl flow/dcu_engine/func.sdc flow/dcu_engine/budgets.tcl
 	@mkdir -p $(ENGINE_DIR)/logs
 	CORNER=$* VIEWS_DIR=$(ENGINE_VIEWS) ENGINE_ODB=$(ENGINE_DIR)/final.odb ENGINE_SDC=flow/dcu_engine/func.sdc \
 	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(BACKEND_THREADS) \

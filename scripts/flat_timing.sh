@@ -12,6 +12,7 @@ engine_lib=${ENGINE_LIB:-$top_dir/views/dcu_engine_SS.lib}
 modes=${FLAT_MODES:-func shift}
 corners=${FLAT_CORNERS:-SS FF}
 clocks=${FLAT_CLOCKS:-auto}
+budgets=${FLAT_BUDGETS:-flow/dcu_engine/budgets.tcl}
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 
 fail() {
@@ -24,7 +25,9 @@ for tool in openroad sta timeout; do
   command -v $tool > /dev/null || fail "$tool not found"
 done
 mkdir -p "$out" || fail "cannot create $out"
-rm -f "$out"/*.summary "$out"/*.status "$out"/*.budgets "$out"/*_boundary.txt "$out"/*.rpt
+rm -f "$out"/*.summary "$out"/*.status "$out"/*.budgets "$out"/*.sides "$out"/*_boundary.txt "$out"/*_groups.txt "$out"/*.rpt
+[ -f "$budgets" ] || fail "the budget table $budgets is not found"
+echo "flat: engine port budgets from $budgets"
 
 # Pick each level's netlist and parasitics
 # A routed level is read from signoff's netlist and SPEF of each corner, then from
@@ -115,7 +118,7 @@ run_pair() {
   local mode=$1 corner=$2 role status=0
   rm -f "$out/reference_${mode}_$corner.txt"
   for role in engine reference top; do
-    env FLAT_ROLE=$role MODE=$mode CORNER=$corner CLOCKS=$clocks FLAT_DIR="$out" \
+    env FLAT_ROLE=$role MODE=$mode CORNER=$corner CLOCKS=$clocks FLAT_DIR="$out" FLAT_BUDGETS="$budgets" \
       ENGINE_NETLIST="${netlist[dcu_engine]}" ENGINE_SPEF="$(spef_of dcu_engine $corner)" \
       TOP_NETLIST="${netlist[dcu_top]}" TOP_SPEF="$(spef_of dcu_top $corner)" \
       timeout 1800 sta -no_splash -exit scripts/flat_timing.tcl > "$out/${mode}_${corner}_$role.log" 2>&1
@@ -161,7 +164,7 @@ printf "flat: %-6s %-6s %10s %10s %10s %10s %8s %6s %6s %8s  %s\n" mode corner "
 cat "$out"/*.summary 2> /dev/null | sed 's/^/flat: /'
 echo "flat: times in ps, late and early are boundary checks outside the engine's budget"
 [ "$clocks" = ideal ] && echo "flat: hold and early boundary checks not judged, as the clocks are ideal until both levels have their trees"
-echo "flat: paths in $out/MODE_CORNER.rpt, boundary checks in $out/MODE_CORNER_boundary.txt"
+echo "flat: paths in $out/MODE_CORNER.rpt, boundary checks in $out/MODE_CORNER_boundary.txt, groups in $out/MODE_CORNER_groups.txt"
 if [ $status -ne 0 ]; then
   echo "flat: FAIL"
   exit 1

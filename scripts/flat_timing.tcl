@@ -6,7 +6,9 @@ set corner $::env(CORNER)
 set clocks $::env(CLOCKS)
 set out $::env(FLAT_DIR)
 set budget_file $out/engine_${mode}_$corner.budgets
+set side_file $out/engine_${mode}_$corner.sides
 set platform $::env(FLOW_HOME)/platforms/asap7
+set test_ports {scan_en test_mode}
 
 proc stop {message} {
   puts "flat: FAIL $::mode $::corner, $message"
@@ -15,6 +17,22 @@ proc stop {message} {
 
 proc ps {seconds} {
   return [sta::time_sta_ui $seconds]
+}
+
+# Read the engine's port budgets
+# The engine's SDC reads the same table, so a changed table moves both the
+# engine's own times and the budgets reported here.
+set ::engine_budget_file $::env(FLAT_BUDGETS)
+if {[catch {source $::engine_budget_file} error_text]} {
+  stop "cannot read the budget table $::engine_budget_file: $error_text"
+}
+set mode_index [lsearch -exact {func shift} $mode]
+if {$mode_index < 0} {
+  stop "no budget column for mode $mode"
+}
+proc group_window {group} {
+  set entry [dict get $::engine_budgets $group]
+  return [lindex $entry [expr {3 + $::mode_index}]]
 }
 
 # Read the corner's cells
@@ -108,6 +126,49 @@ proc pin_time {pin what side means} {
   return [list $clock [expr {[ps $value] - [latency_of $means $clock]}]]
 }
 
+# Worst slack through a pin in ps, or {} where no constrained path passes
+proc pin_slack {pin side} {
+  set path [sta::vertex_worst_slack_path [lindex [$pin vertices] 0] $side]
+  if {$path eq "NULL" || $path eq ""} {
+    return {}
+  }
+  set value [$path slack]
+  if {abs($value) > 1e-3} {
+    return {}
+  }
+  return [ps $value]
+}
+
+# Lift the test pins' case analysis
+# Both modes hold scan enable and test mode, so their budgets are measured
+# once the other figures are taken, with the hold lifted.
+proc lift_test_pins {} {
+  set ports [get_ports -quiet $::test_ports]
+  unset_case_analysis $ports
+
+  # Give the top's test pins their functional delay in shift mode
+  # The top's shift constraints hold the pins and give them no delay, so they
+  # take the functional one, 20% of the core period at the pin, from the same
+  # reference register.
+  if {$::role eq "top" && $::mode eq "shift"} {
+    set arrival [list -clock core_clk]
+    if {[file exists $::reference_file]} {
+      set channel [open $::reference_file]
+      foreach line [split [string trim [read $channel]] \n] {
+        if {[lindex $line 0] eq "core_clk"} {
+          lappend arrival -reference_pin [get_pins [lindex $line 1]]
+        }
+      }
+      close $channel
+    }
+    set_input_delay {*}$arrival -max [expr {0.2 * 888.8}] $ports
+    set_input_delay {*}$arrival -min 0 $ports
+  }
+  sta::worst_slack_cmd max
+  sta::find_requireds
+  return [llength $ports]
+}
+
 # Let held clock gates pass the clock
 # An ICG whose SE is held at 1 passes no rising edge in OpenSTA, so every register
 # behind it would go untimed in shift mode. The clock passes the same way with SE
@@ -194,37 +255,85 @@ if {$role eq "engine"} {
     }
   }
 
+  # Map every port to its budget group
+  set group_of [dict create]
+  dict for {group entry} $engine_budgets {
+    foreach port [get_ports [lindex $entry 2]] {
+      dict set group_of [get_full_name $port] $group
+    }
+  }
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name ni $clock_ports && ![dict exists $group_of $name]} {
+      stop "port $name is in no group of $::engine_budget_file"
+    }
+  }
+
   # Record what the engine assumed at its first and last cells
   # An input's loads keep the arrival that the engine's input delay and driving
   # cell gave them, and an output's driver the time its output delay required.
-  set channel [open $budget_file w]
-  set records 0
-  foreach port [get_ports *] {
-    set name [get_full_name $port]
-    if {$name in $clock_ports} continue
-    set pin [sta::find_pin $name]
-    if {[get_property $port direction] eq "input"} {
-      foreach load [leaf_pins $pin load] {
-        set late [pin_time $load arrival max $means]
-        set early [pin_time $load arrival min $means]
-        if {![llength $late] || ![llength $early]} continue
-        puts $channel [list input $name [get_full_name $load] [lindex $late 0] [lindex $late 1] [lindex $early 1]]
-        incr records
+  # The engine's own slack at the same cells shows whether it meets the budget.
+  proc record_ports {ports} {
+    upvar channel channel records records sides sides group_of group_of means means
+    foreach port $ports {
+      set name [get_full_name $port]
+      set group [dict get $group_of $name]
+      set pin [sta::find_pin $name]
+      if {[get_property $port direction] eq "input"} {
+        set cells [leaf_pins $pin load]
+        set what arrival
+        set direction input
+      } else {
+        set cells [leaf_pins $pin driver]
+        set what required
+        set direction output
       }
-    } else {
-      foreach driver [leaf_pins $pin driver] {
-        set late [pin_time $driver required max $means]
-        set early [pin_time $driver required min $means]
+      foreach cell $cells {
+        set late [pin_time $cell $what max $means]
+        set early [pin_time $cell $what min $means]
         if {![llength $late] || ![llength $early]} continue
-        puts $channel [list output $name [get_full_name $driver] [lindex $late 0] [lindex $late 1] [lindex $early 1]]
+        puts $channel [list $direction $name [get_full_name $cell] [lindex $late 0] [lindex $late 1] [lindex $early 1] $group]
         incr records
+        foreach side {max min} {
+          set slack [pin_slack $cell $side]
+          if {![llength $slack]} continue
+          if {![dict exists $sides $group $side] || $slack < [dict get $sides $group $side]} {
+            dict set sides $group $side $slack
+          }
+        }
       }
     }
   }
+  set channel [open $budget_file w]
+  set records 0
+  set sides [dict create]
+  set held {}
+  set free {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {$name in $clock_ports} continue
+    if {$name in $test_ports} {
+      lappend held $port
+    } else {
+      lappend free $port
+    }
+  }
+  record_ports $free
+  lift_test_pins
+  record_ports $held
   close $channel
   if {!$records} {
     stop "the engine alone gave no port times"
   }
+  set channel [open $side_file w]
+  dict for {group entry} $engine_budgets {
+    if {![dict exists $sides $group max] || ![dict exists $sides $group min]} {
+      close $channel
+      stop "the engine alone times no path through the $group ports"
+    }
+    puts $channel [list $group [dict get $sides $group max] [dict get $sides $group min]]
+  }
+  close $channel
   puts "flat: $mode $corner engine alone, $records boundary cells recorded in $budget_file, $gates held clock gates freed"
   exit 0
 }
@@ -346,44 +455,135 @@ set channel [open $budget_file]
 set lines [split [string trim [read $channel]] \n]
 close $channel
 set means [mean_latencies $engines]
-set rows {}
-set untimed 0
-foreach line $lines {
-  if {[catch {llength $line} count] || $count != 6 || [lindex $line 0] ni {input output}} {
-    stop "cannot read the budget line '$line'"
-  }
-  lassign $line direction port leaf clock budget_late budget_early
-  foreach engine $engines {
-    set pin [sta::find_pin $engine/$leaf]
-    if {$pin eq "NULL"} {
-      stop "$engine/$leaf is not in the flat netlist"
-    }
-    set what [expr {$direction eq "input" ? "arrival" : "required"}]
-    set late [pin_time $pin $what max [dict get $means $engine]]
-    set early [pin_time $pin $what min [dict get $means $engine]]
-    if {![llength $late] || ![llength $early]} {
-      incr untimed
-      continue
-    }
-    set flat_late [lindex $late 1]
-    set flat_early [lindex $early 1]
-    if {$direction eq "input"} {
-      lappend rows [list [expr {$budget_late - $flat_late}] late $engine/$port $leaf $flat_late $budget_late]
-      lappend rows [list [expr {$flat_early - $budget_early}] early $engine/$port $leaf $flat_early $budget_early]
-    } else {
-      lappend rows [list [expr {$flat_late - $budget_late}] late $engine/$port $leaf $flat_late $budget_late]
-      lappend rows [list [expr {$budget_early - $flat_early}] early $engine/$port $leaf $flat_early $budget_early]
+proc compare_lines {lines} {
+  upvar rows rows untimed untimed engines engines means means
+  foreach line $lines {
+    lassign $line direction port leaf clock budget_late budget_early group
+    foreach engine $engines {
+      set pin [sta::find_pin $engine/$leaf]
+      if {$pin eq "NULL"} {
+        stop "$engine/$leaf is not in the flat netlist"
+      }
+      set what [expr {$direction eq "input" ? "arrival" : "required"}]
+      set late [pin_time $pin $what max [dict get $means $engine]]
+      set early [pin_time $pin $what min [dict get $means $engine]]
+      if {![llength $late] || ![llength $early]} {
+        incr untimed
+        continue
+      }
+      set flat_late [lindex $late 1]
+      set flat_early [lindex $early 1]
+      if {$direction eq "input"} {
+        lappend rows [list [expr {$budget_late - $flat_late}] late $engine/$port $leaf $flat_late $budget_late $group $engine]
+        lappend rows [list [expr {$flat_early - $budget_early}] early $engine/$port $leaf $flat_early $budget_early $group $engine]
+      } else {
+        lappend rows [list [expr {$flat_late - $budget_late}] late $engine/$port $leaf $flat_late $budget_late $group $engine]
+        lappend rows [list [expr {$budget_early - $flat_early}] early $engine/$port $leaf $flat_early $budget_early $group $engine]
+      }
     }
   }
 }
+set free {}
+set held {}
+foreach line $lines {
+  if {[catch {llength $line} count] || $count != 7 || [lindex $line 0] ni {input output}
+      || ![dict exists $engine_budgets [lindex $line 6]]} {
+    stop "cannot read the budget line '$line'"
+  }
+  if {[lindex $line 1] in $test_ports} {
+    lappend held $line
+  } else {
+    lappend free $line
+  }
+}
+set rows {}
+set untimed 0
+compare_lines $free
+set lifted [lift_test_pins]
+compare_lines $held
+puts "flat: $mode $corner test pins measured with their hold lifted on $lifted top ports"
 if {![llength $rows]} {
   stop "no boundary cell of any engine copy was timed"
 }
 set rows [lsort -real -index 0 $rows]
 set channel [open $out/${mode}_${corner}_boundary.txt w]
-puts $channel [format "%-9s %-6s %-30s %-40s %9s %9s" slack check pin cell flat budget]
+puts $channel [format "%-9s %-6s %-30s %-40s %9s %9s  %s" slack check pin cell flat budget group]
 foreach row $rows {
-  puts $channel [format "%9.1f %-6s %-30s %-40s %9.1f %9.1f" {*}$row]
+  puts $channel [format "%9.1f %-6s %-30s %-40s %9.1f %9.1f  %s" {*}[lrange $row 0 6]]
+}
+close $channel
+
+# Tabulate each group's budget, flat figure and margin for every engine
+# The budget is the table's time outside. The flat figure is the time outside
+# that the flat design uses, found by moving the budget by the worst margin of
+# the group's cells. Early checks wait for the clock trees, as hold does.
+set worst_of [dict create]
+foreach row $rows {
+  lassign $row slack check pin leaf flat budget group engine
+  set key [list $group $engine $check]
+  if {![dict exists $worst_of $key] || $slack < [lindex [dict get $worst_of $key] 0]} {
+    dict set worst_of $key [list $slack $pin]
+  }
+}
+if {![file exists $side_file]} {
+  stop "$side_file not found"
+}
+set channel [open $side_file]
+set engine_sides [dict create]
+foreach line [split [string trim [read $channel]] \n] {
+  if {[catch {llength $line} count] || $count != 3 || ![dict exists $engine_budgets [lindex $line 0]]} {
+    close $channel
+    stop "cannot read the engine side line '$line'"
+  }
+  dict set engine_sides [lindex $line 0] [lrange $line 1 2]
+}
+close $channel
+set group_misses {}
+set engine_misses {}
+set channel [open $out/${mode}_${corner}_groups.txt w]
+puts $channel [format "%-14s %-10s %-6s %9s %9s %9s  %s" group engine check budget flat margin worst]
+dict for {group entry} $engine_budgets {
+  lassign [group_window $group] earliest latest
+  foreach engine $engines {
+    foreach check {late early} {
+      if {![dict exists $worst_of [list $group $engine $check]]} {
+        close $channel
+        stop "no boundary cell of $group is timed in $engine ($check)"
+      }
+      lassign [dict get $worst_of [list $group $engine $check]] margin pin
+      if {$check eq "late"} {
+        set budget $latest
+        set flat [expr {$latest - $margin}]
+      } else {
+        set budget $earliest
+        set flat [expr {$earliest + $margin}]
+      }
+      set judged [expr {$check eq "late" || $clocks eq "propagated"}]
+      if {$margin < 0 && $judged} {
+        lappend group_misses "$group $check in $engine"
+      }
+      set line [format "%-14s %-10s %-6s %9.1f %9.1f %9.1f  %s" $group $engine $check $budget $flat $margin $pin]
+      puts $channel $line
+      puts "flat: $mode $corner group $line[expr {$margin < 0 && $judged ? "  MISS" : ""}]"
+    }
+  }
+  if {![dict exists $engine_sides $group]} {
+    close $channel
+    stop "the engine alone gave no slack for $group"
+  }
+  # The test pins switch only at the shift clock, so the engine's flow repairs
+  # no functional-mode setup from them, and only their hold is judged there.
+  lassign [dict get $engine_sides $group] setup hold
+  set test_group [expr {[llength [lmap name [lindex $entry 2] {expr {$name in $test_ports ? [continue] : $name}}]] == 0}]
+  set setup_judged [expr {!($test_group && $mode eq "func")}]
+  set line [format "%-14s %-10s %-6s %9s %9.1f %9.1f" $group alone slack - $setup $hold]
+  puts $channel $line
+  set miss [expr {($setup < 0 && $setup_judged) || ($hold < 0 && $clocks eq "propagated")}]
+  if {$miss} {
+    lappend engine_misses $group
+  }
+  puts [format "flat: %s %s group %-14s engine alone against the budget, setup %.1f ps%s, hold %.1f ps%s" \
+    $mode $corner $group $setup [expr {$setup_judged ? "" : " (not judged)"}] $hold [expr {$miss ? "  MISS" : ""}]]
 }
 close $channel
 
@@ -413,6 +613,12 @@ if {$hold_wns < 0 && $clocks eq "propagated"} {
 }
 if {[llength $judged]} {
   lappend problems "boundary budgets"
+}
+if {[llength $group_misses]} {
+  lappend problems "group margins ([join [lrange $group_misses 0 4] {, }])"
+}
+if {[llength $engine_misses]} {
+  lappend problems "engine alone outside its budget at [join $engine_misses {, }]"
 }
 if {[llength $missing]} {
   lappend problems "parasitics on [llength $missing] nets, first [lrange $missing 0 2]"

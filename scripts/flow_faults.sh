@@ -50,13 +50,15 @@ check() {
 # Constraints that name a missing port
 mkdir -p "$scratch/sdc_typo"
 cp $engine/synth.v "$scratch/sdc_typo/"
-sed 's/ eg_credit / eg_credt /' flow/dcu_engine/func.sdc >"$scratch/sdc_typo/func.sdc"
+sed "s|flow/dcu_engine/budgets.tcl|$scratch/sdc_typo/budgets.tcl|" flow/dcu_engine/func.sdc >"$scratch/sdc_typo/func.sdc"
+sed 's/{eg_credit}/{eg_credt}/' flow/dcu_engine/budgets.tcl >"$scratch/sdc_typo/budgets.tcl"
 expect_failure sdc_typo "FLW-0002" stage sdc_typo floorplan "$scratch/sdc_typo/func.sdc"
 
 # Constraints that leave the egress outputs without a delay
 mkdir -p "$scratch/unconstrained"
 cp $engine/synth.v "$scratch/unconstrained/"
-grep -v 'core_outputs$' flow/dcu_engine/func.sdc >"$scratch/unconstrained/func.sdc"
+sed "s|flow/dcu_engine/budgets.tcl|$scratch/unconstrained/budgets.tcl|" flow/dcu_engine/func.sdc >"$scratch/unconstrained/func.sdc"
+grep -v '^ *eg_beats ' flow/dcu_engine/budgets.tcl >"$scratch/unconstrained/budgets.tcl"
 expect_failure unconstrained "FLW-0003" stage unconstrained floorplan "$scratch/unconstrained/func.sdc"
 
 # Overlapping register files and an open supply pin, caught before global placement

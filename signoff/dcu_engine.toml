@@ -22,50 +22,152 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
-# Port budgets: 60% of each period outside the engine, 30% for the test pins
+# Port budgets, as in flow/dcu_engine/budgets.tcl
+[[timing.port]]
+name = "in_*"
+modes = ["func"]
+input_ns = [0.04, 0.66]
+output_ns = [-0.04, 0.38]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "eg_*"
+modes = ["func"]
+input_ns = [0.075, 0.48]
+output_ns = [-0.075, 0.48]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+input_ns = [0.06, 0.355]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "ring_rst_n"
+modes = ["func"]
+input_ns = [0.045, 0.795]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 [[timing.port]]
 name = "ring_*"
 modes = ["func"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
+input_ns = [0.035, 0.745]
+output_ns = [-0.065, 0.805]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "scan_*[4]"
 modes = ["func"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
+input_ns = [0.025, 2.72]
+output_ns = [0.025, 2.75]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "scan_en"
 modes = ["func"]
-input_ns = [0.0, 0.2666]
+input_ns = [0.115, 0.555]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "test_mode"
 modes = ["func"]
-input_ns = [0.0, 0.2666]
+input_ns = [0.115, 0.555]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.045, 0.545]
+output_ns = [-0.015, 0.525]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.5333]
-output_ns = [0.0, 0.5333]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.03, 1.545]
+output_ns = [-0.03, 1.32]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "eg_*"
+modes = ["shift"]
+input_ns = [0.065, 1.365]
+output_ns = [-0.05, 1.42]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "core_rst_n"
+modes = ["shift"]
+input_ns = [0.05, 1.235]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "ring_rst_n"
+modes = ["shift"]
+input_ns = [0.045, 1.295]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.035, 1.245]
+output_ns = [-0.065, 1.305]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*[4]"
+modes = ["shift"]
+input_ns = [0.025, 4.22]
+output_ns = [0.025, 4.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_en"
+modes = ["shift"]
+input_ns = [0.105, 1.44]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "test_mode"
+modes = ["shift"]
+input_ns = [0.105, 1.44]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.035, 4.25]
+output_ns = [0.005, 4.285]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 6.0]
-output_ns = [0.0, 6.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 

@@ -26,47 +26,36 @@ set_load 5 [all_outputs]
 # Port budgets
 # Every engine port meets a flip-flop at the pin, and so does the top on its own
 # side, so a port path runs flop to flop through both pin regions and the wire
-# between the levels. The top takes 60% of the period and the engine 40%:
-#   core_clk  0.6 x 888.8 ps = 533.3 ps outside, 355.5 ps inside
-#   ring_clk  0.6 x 5 ns     = 3000 ps outside, 2000 ps inside
-# The split is to be derived again from the placed top. The reset pins are
-# synchronous at the engine and are budgeted like data.
-set outside_share 0.6
-set core_outside [expr {$outside_share * $core_period}]
-set ring_outside [expr {$outside_share * $ring_period}]
+# between the levels. Each group's share outside comes from the routed top (see
+# budgets.tcl). The reset pins are synchronous at the engine and are budgeted
+# like data. Scan enable fans out to every flop and clock gate of the engine
+# while the top carries it on one wire to each engine, so the test pins keep 70%
+# of the period inside. They reach both domains but are timed against core_clk
+# alone, and the crossing bound below holds their ring-domain paths.
+# Every reader runs from the project's root, and ORFS reads a copy of this file
+# from its results folder, so the table is found from the root. Flat timing
+# may name another table.
+if {![info exists ::engine_budget_file]} {
+  set ::engine_budget_file flow/dcu_engine/budgets.tcl
+}
+source $::engine_budget_file
 
 source /opt/signoff/sdc.tcl
-set core_arrival [at_mean_arrival core_clk]
-set ring_arrival [at_mean_arrival ring_clk]
+set arrival(core_clk) [at_mean_arrival core_clk]
+set arrival(ring_clk) [at_mean_arrival ring_clk]
 
-# Input beats, egress credit, core reset and core scan chains
-set core_inputs [get_ports {in_valid in_raw in_last in_poison in_data[*] in_slot[*] eg_credit core_rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_input_delay {*}$core_arrival -max $core_outside $core_inputs
-set_input_delay {*}$core_arrival -min 0 $core_inputs
-
-# Egress beats, input credit and core scan chains
-set core_outputs [get_ports {in_credit eg_valid eg_last eg_poison eg_data[*] scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-set_output_delay {*}$core_arrival -max $core_outside $core_outputs
-set_output_delay {*}$core_arrival -min 0 $core_outputs
-
-# Register ring, ring reset and ring scan chain
-set ring_inputs [get_ports {ring_in_valid ring_in_data[*] ring_rst_n scan_in[4]}]
-set_input_delay {*}$ring_arrival -max $ring_outside $ring_inputs
-set_input_delay {*}$ring_arrival -min 0 $ring_inputs
-
-set ring_outputs [get_ports {ring_out_valid ring_out_data[*] scan_out[4]}]
-set_output_delay {*}$ring_arrival -max $ring_outside $ring_outputs
-set_output_delay {*}$ring_arrival -min 0 $ring_outputs
-
-# Test pins
-# Scan enable fans out to every flop and clock gate of the engine, while the top
-# carries it on one wire to each engine, so it gets 70% of the period inside: the
-# top's pin takes 20% and its wire 10%. It reaches both domains but is timed against
-# core_clk alone, and the crossing bound below holds its ring-domain paths.
-set test_outside [expr {0.3 * $core_period}]
-set test_inputs [get_ports {scan_en test_mode}]
-set_input_delay {*}$core_arrival -max $test_outside $test_inputs
-set_input_delay {*}$core_arrival -min 0 $test_inputs
+foreach {group budget} $engine_budgets {
+  lassign $budget direction clock names window
+  lassign $window earliest latest
+  set ports [get_ports $names]
+  if {$direction eq "input"} {
+    set_input_delay {*}$arrival($clock) -max $latest $ports
+    set_input_delay {*}$arrival($clock) -min $earliest $ports
+  } else {
+    set_output_delay {*}$arrival($clock) -max $latest $ports
+    set_output_delay {*}$arrival($clock) -min $earliest $ports
+  }
+}
 
 # Clock crossings
 # The register bridge crosses both ways through synchronizers, with held buses

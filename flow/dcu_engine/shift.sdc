@@ -28,31 +28,33 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # Port budgets
-# The top takes 60% of the shift period, as in the functional mode. The reset
-# pins are synchronous at the engine and are budgeted like data.
-set outside [expr {0.6 * $shift_period}]
+# Each group's share outside comes from the routed top in this mode (see
+# budgets.tcl). The test pins are held above but keep their budget, so that
+# flat timing can measure them with the hold lifted.
+# Every reader runs from the project's root, and ORFS reads a copy of this file
+# from its results folder, so the table is found from the root. Flat timing
+# may name another table.
+if {![info exists ::engine_budget_file]} {
+  set ::engine_budget_file flow/dcu_engine/budgets.tcl
+}
+source $::engine_budget_file
 
 source /opt/signoff/sdc.tcl
-set core_arrival [at_mean_arrival core_clk]
-set ring_arrival [at_mean_arrival ring_clk]
+set arrival(core_clk) [at_mean_arrival core_clk]
+set arrival(ring_clk) [at_mean_arrival ring_clk]
 
-# Core chains and core ports
-set core_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] in_valid in_raw in_last in_poison in_data[*] in_slot[*] eg_credit core_rst_n}]
-set_input_delay {*}$core_arrival -max $outside $core_inputs
-set_input_delay {*}$core_arrival -min 0 $core_inputs
-
-set core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] in_credit eg_valid eg_last eg_poison eg_data[*]}]
-set_output_delay {*}$core_arrival -max $outside $core_outputs
-set_output_delay {*}$core_arrival -min 0 $core_outputs
-
-# Ring chain and ring ports
-set ring_inputs [get_ports {scan_in[4] ring_in_valid ring_in_data[*] ring_rst_n}]
-set_input_delay {*}$ring_arrival -max $outside $ring_inputs
-set_input_delay {*}$ring_arrival -min 0 $ring_inputs
-
-set ring_outputs [get_ports {scan_out[4] ring_out_valid ring_out_data[*]}]
-set_output_delay {*}$ring_arrival -max $outside $ring_outputs
-set_output_delay {*}$ring_arrival -min 0 $ring_outputs
+foreach {group budget} $engine_budgets {
+  lassign $budget direction clock names - window
+  lassign $window earliest latest
+  set ports [get_ports $names]
+  if {$direction eq "input"} {
+    set_input_delay {*}$arrival($clock) -max $latest $ports
+    set_input_delay {*}$arrival($clock) -min $earliest $ports
+  } else {
+    set_output_delay {*}$arrival($clock) -max $latest $ports
+    set_output_delay {*}$arrival($clock) -min $earliest $ports
+  }
+}
 
 # Clock crossings
 # Each chain stays in one domain, but the functional crossings remain, since the

@@ -17,7 +17,7 @@ TOP_VIEWS ?= $(TOP_DIR)/views
 # Each corner is written in a session of its own, and the SS one writes the LEF too.
 top-views: $(TOP_VIEWS)/dcu_engine.lef $(TOP_VIEWS)/dcu_engine_TT.lib $(TOP_VIEWS)/dcu_engine_FF.lib
 
-$(TOP_VIEWS)/dcu_engine_%.lib: $(ENGINE_ODB) flow/dcu_top/abstract.tcl flow/dcu_engine/func.sdc
+$(TOP_VIEWS)/dcu_engine_%.lib: $(ENGINE_ODB) flow/dcu_top/abstract.tcl flow/dcu_engine/func.sdc flow/dcu_engine/budgets.tcl
 	@mkdir -p $(TOP_DIR)/logs
 	CORNER=$* VIEWS_DIR=$(TOP_VIEWS) ENGINE_ODB=$(ENGINE_ODB) ENGINE_SDC=flow/dcu_engine/func.sdc \
 	FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(TOP_THREADS) \

@@ -165,3 +165,16 @@ proc first_stages {domains} {
   }
   return $found
 }
+
+# Leave the test pins' setup to the shift mode
+# Scan enable and test mode are held at 0 in the functional mode, where sign-off
+# sets them by case analysis, and switch only at the 10 ns shift clock, where
+# sign-off's shift mode times them. The flow's SDC keeps them free so that hold
+# repair sees the shift paths, and only their setup checks are dropped here. At
+# the top they would otherwise be timed at 888.8 ps from the mean clock arrival
+# into the engines' ring domain, which no layout can meet. In the engine, the
+# routed top delivers scan enable some 460 ps after the mean arrival, which
+# would leave too little of the period for its tree to every flop.
+proc drop_test_pin_setup {} {
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
+}

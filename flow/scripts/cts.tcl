@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] load_corners.tcl]
 load_stage 6_detail_place 0
+drop_test_pin_setup
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -22,10 +23,85 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $srams] register files taken off the clock nets"
 
+# Split the large clock gates over their sinks
+# The tree builder balances each gate's branch as one macro sink, so a gate
+# that drives some 270 flops through three levels of its own set the latency of
+# the whole tree, and the free registers were padded to match. Each such gate
+# is copied once for every 40 or so of its flops, cut by location, and every
+# copy stands at the middle of its flops, so that it drives them like a leaf.
+# The copies take the same clock, enable and test enable, and all are ICGx4.
+proc split_sinks {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [split_sinks [lrange $sorted $half end] $limit]]
+}
+
+set gate_sinks 40
+set gate_master [$db findMaster ICGx4_ASAP7_75t_R]
+set copies 0
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+foreach gate $gates {
+  set sinks {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] eq $gate} continue
+    set box [[$iterm getInst] getBBox]
+    lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  if {[llength $sinks] <= $gate_sinks} continue
+  set groups [split_sinks $sinks $gate_sinks]
+  $gate swapMaster $gate_master
+  foreach group $groups index [lsearch -all $groups *] {
+    if {$index == 0} {
+      set cell $gate
+    } else {
+      set name "clock_gate_copy_$copies"
+      incr copies
+      set cell [odb::dbInst_create $block $gate_master $name]
+      foreach pin {CLK ENA SE} {
+        [$cell findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "${name}_gclk"]
+      $net setSigType CLOCK
+      [$cell findITerm GCLK] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / double([llength $group]))}]
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
+  puts "cts: [$gate getName] split into [llength $groups] gates over [llength $sinks] flops"
+}
+global_connect
+detailed_placement
+puts "cts: $copies clock gate copies added"
+
 # Build the tree
+# BUFx16f and BUFx24 gave the same insertion delay as BUFx12, with fewer
+# buffers each drawing more current, so the tree stays on BUFx12. The tree
+# that feeds the clock gates groups them within 20 um. Its default of 67 um
+# left nets of up to 60 um into the gates, routed on M2 and M3 as leaves,
+# whose slew slowed the gates by up to 50 ps at global route.
 set clock_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable \
-  -repair_clock_nets
+  -macro_clustering_max_diameter 20 -repair_clock_nets
 set_propagated_clock [all_clocks]
 
 # Find the leaf buffers that drive flops straight from a clock port
@@ -120,23 +196,52 @@ foreach inst $srams {
 }
 global_connect
 
+# Legalize the tree and hold it in place
+# Legalizing the tree together with thousands of hold buffers moved clock gates
+# and buffers in the crowded egress corner, which put the egress flops 40 ps
+# late at global route. The tree is therefore legalized first and locked.
+detailed_placement
+set clock_cells 0
+foreach inst [$block getInsts] {
+  set clocked [string match ICG* [[$inst getMaster] getName]]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set clocked 1
+    }
+  }
+  if {$clocked} {
+    $inst setPlacementStatus LOCKED
+    incr clock_cells
+  }
+}
+puts "cts: $clock_cells clock buffers and gates locked in place"
+
 # Read the constraints again on the built tree
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $sdc_file
+drop_test_pin_setup
 estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
 report_corners "after the tree"
 
 # Repair setup and hold at both corners
-# The hold margin covers the move from estimated to extracted wires, and the
-# few picoseconds that the engine loses when the top times it flat.
-set setup_margin 20
+# The hold margin covers the move from estimated to extracted wires. At 20 ps
+# it put hold buffers on most scan paths between flops of one leaf, whose hold
+# slack at FF lies between 15 and 20 ps, and legalizing 5,342 buffers cost
+# 57 ps of setup. Routing repairs hold again on its own parasitics. The egress
+# outputs must hold for 75 ps after the mean clock, and with BUFx2 alone their
+# hold buffers crowded the egress corner until global routing overflowed there
+# (176 cells), so delay cells are offered as well.
+set setup_margin 40
 set hold_margin 15
+widen_sram_hold 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 report_corners "after setup repair"
-repair_timing -hold -hold_margin $hold_margin -verbose
+shift_port_hold $hold_margin
+repair_hold $hold_margin
+shift_port_hold 0
 report_corners "after hold repair"
 
 # Legalize the new cells

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 load_stage 5_scan_stitch
+drop_test_pin_setup
 
 # Legalize
 detailed_placement

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] load_corners.tcl]
 load_stage 9_route
+drop_test_pin_setup
 
 set block [ord::get_db_block]
 set reports $stage_dir/reports

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 load_stage 3_scan_swap
+drop_test_pin_setup
 check_constraints
 check_macros
 check_supplies

@@ -137,15 +137,36 @@ proc report_port_skew {{test_ports {scan_en test_mode}}} {
   }
 }
 
-# Leave the test pins' setup to the shift mode
-# Scan enable and test mode are held at 0 in the functional mode, where sign-off
-# sets them by case analysis, and switch only at the 10 ns shift clock, where
-# sign-off's shift mode times them. The flow's SDC keeps them free so that hold
-# repair sees the shift paths, and only their setup checks are dropped here. At
-# the top they would otherwise be timed at 888.8 ps from the mean clock arrival
-# into the engines' ring domain, which no layout can meet.
-proc drop_test_pin_setup {} {
-  set_false_path -setup -from [get_ports {scan_en test_mode}]
+# Widen the hold margin at the register files
+# Extraction read the register files' data inputs up to 10 ps below the
+# global-route estimate at FF, and flat timing reads them 4 to 6 ps worse
+# again, while short paths between flops barely move. Repair therefore sees
+# 10 ps more hold uncertainty at the files' clock pins than the SDC's 8 ps.
+proc widen_sram_hold {extra} {
+  set srams [get_cells -filter "ref_name =~ fakeregfile*" *]
+  set pins [get_pins -of_objects $srams -filter "lib_pin_name == wclk || lib_pin_name == rclk"]
+  set_clock_uncertainty -hold [expr {8.0 + $extra}] $pins
+  puts "margin: [llength $pins] register file clock pins repaired with [expr {8.0 + $extra}] ps of hold uncertainty"
+}
+
+# Take the repair's hold margin back at the ports
+# The port budgets carry their own 15 ps, and each picosecond of FF hold that
+# repair bought at the egress outputs cost two to three at SS, which their
+# 480 ps budget could not give. The ports' earliest times are therefore moved
+# by the margin while hold is repaired, and set back with an extra of 0.
+proc shift_port_hold {extra} {
+  source flow/dcu_engine/budgets.tcl
+  foreach {group budget} $engine_budgets {
+    lassign $budget direction clock names window
+    set earliest [expr {[lindex $window 0] + $extra}]
+    set ports [get_ports $names]
+    if {$direction eq "input"} {
+      set_input_delay {*}[at_mean_arrival $clock] -min $earliest $ports
+    } else {
+      set_output_delay {*}[at_mean_arrival $clock] -min $earliest $ports
+    }
+  }
+  puts "margin: port earliest times moved by $extra ps"
 }
 
 # Repair hold with delay cells as well as buffers

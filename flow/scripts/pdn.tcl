@@ -22,14 +22,21 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # Build the register file grids
 # Their supply rails run on M4 across the whole width, so M5 straps over each
-# register file pick them up and reach the M6 straps. A pitch of 0.9 um would
-# bring the drop at the FIFO's files near 0.4%, but it closed M5 over them and
-# global routing overflowed at the foot of the lower FIFO files.
-define_pdn_grid -name sram -macro -cells {fakeregfile_128x64 fakeregfile_64x64} -halo {2 2 2 2} \
-  -voltage_domains CORE
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
-add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M6}
+# register file pick them up and reach the M6 straps. The drop at a file is set
+# by how far its current runs along those rails to a strap, and it is the same
+# at all four FIFO files. Their 64x64 files have 18 rails a net against the
+# 128x64's 45 and reached 0.59% with straps every 2.7 um, so they get 1.35 um.
+# A pitch of 0.9 um closed M5 over the lower FIFO files, where the input nets
+# cross, and global routing overflowed at their foot.
+define_pdn_grid -name rob_sram -macro -cells fakeregfile_128x64 -halo {2 2 2 2} -voltage_domains CORE
+add_pdn_stripe -grid rob_sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+add_pdn_connect -grid rob_sram -layers {M4 M5}
+add_pdn_connect -grid rob_sram -layers {M5 M6}
+
+define_pdn_grid -name fifo_sram -macro -cells fakeregfile_64x64 -halo {2 2 2 2} -voltage_domains CORE
+add_pdn_stripe -grid fifo_sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 1.0
+add_pdn_connect -grid fifo_sram -layers {M4 M5}
+add_pdn_connect -grid fifo_sram -layers {M5 M6}
 
 pdngen
 check_supplies

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] load.tcl]
 load_stage 6_detail_place
+drop_test_pin_setup
 estimate_parasitics -placement
 
 set block [ord::get_db_block]

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] load_corners.tcl]
 load_stage 7_cts
+drop_test_pin_setup
 
 set reports $stage_dir/reports
 file mkdir $reports
@@ -49,10 +50,16 @@ repair_design
 legalize_and_route repair_design
 
 # Repair setup, then hold, at both corners
-set setup_margin 10
-set hold_margin 15
+# Sign-off read SS setup about 10 ps above this estimate, and the margins aim
+# at 30 ps of setup and 10 ps of hold at sign-off, with the register files'
+# own hold margin on top.
+set setup_margin 30
+set hold_margin 20
+widen_sram_hold 10
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+shift_port_hold $hold_margin
+repair_hold $hold_margin
+shift_port_hold 0
 legalize_and_route timing_repair
 report_port_skew
 

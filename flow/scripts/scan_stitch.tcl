@@ -46,6 +46,49 @@ proc sweep {flops band upward} {
   return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 }
 
+# Find the clock gate behind a flop, or "" for one clocked straight from the port
+proc clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    if {[string match ICG* [[$cell getMaster] getName]]} {
+      return [$cell getName]
+    }
+    set input [$cell findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Group a chain by clock gate
+# A shift path between two gated branches, or between a branch and the free
+# tree, crosses leaves whose arrivals differ by tens of picoseconds and needs
+# hold buffers. Each gate's flops therefore stay together, in the order of
+# their mean place along the sweep, and keep the sweep's order among themselves.
+proc group_by_gate {chain} {
+  set ranks [dict create]
+  set rank 0
+  foreach inst $chain {
+    dict lappend ranks [clock_gate $inst] [list $rank $inst]
+    incr rank
+  }
+  set groups {}
+  dict for {gate members} $ranks {
+    set mean [expr {[tcl::mathop::+ {*}[lmap item $members {lindex $item 0}]] / double([llength $members])}]
+    lappend groups [list $mean $members]
+  }
+  set ordered {}
+  foreach group [lsort -real -index 0 $groups] {
+    foreach item [lindex $group 1] {
+      lappend ordered [lindex $item 1]
+    }
+  }
+  return $ordered
+}
+
 proc order_chains {flops count band} {
   set by_x [lmap item [lsort -integer -index 0 [lmap inst $flops {list [lindex [centre $inst] 0] $inst}]] {lindex $item 1}]
   set total [llength $by_x]
@@ -53,8 +96,8 @@ proc order_chains {flops count band} {
   for {set chain 0} {$chain < $count} {incr chain} {
     set strip [lrange $by_x [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
     set half [expr {[llength $strip] / 2}]
-    lappend chains [concat [sweep [lrange $strip 0 [expr {$half - 1}]] $band 1] \
-      [sweep [lrange $strip $half end] $band 0]]
+    lappend chains [group_by_gate [concat [sweep [lrange $strip 0 [expr {$half - 1}]] $band 1] \
+      [sweep [lrange $strip $half end] $band 0]]]
   }
   return $chains
 }
@@ -161,9 +204,19 @@ foreach chain $chains chain_domain $chain_domains {
     }
   }
 
+  set crossings 0
+  set last_gate [clock_gate [lindex $chain 0]]
+  foreach inst [lrange $chain 1 end] {
+    set gate [clock_gate $inst]
+    if {$gate ne $last_gate} {
+      incr crossings
+    }
+    set last_gate $gate
+  }
   set inverted [expr {[llength $chain] % 2 ? "inverted" : "true"}]
   set microns [expr {$length / [$block getDbUnitsPerMicron]}]
-  puts [format "scan: chain %d %s, %d flops, %.0f um, scan_out %s" $index $chain_domain [llength $chain] $microns $inverted]
+  puts [format "scan: chain %d %s, %d flops, %.0f um, %d changes of clock gate, scan_out %s" $index $chain_domain \
+    [llength $chain] $microns $crossings $inverted]
   puts $report_file [format "chain %d %s scan_in\[%d\] scan_out\[%d\] %d flops %s" $index $chain_domain $index $index [llength $chain] $inverted]
   foreach inst $chain {
     puts $report_file "  [$inst getName]"
