@@ -189,3 +189,13 @@ measured there.
      - 0
      - 0 judged markers
      - 6,122 um2 of cells, 35,625 cells
+   * - :doc:`engine_closure`
+     - engine
+     - rebuilt from synthesis with derived port budgets, split clock gates and the denser FIFO grid, whole sign-off
+       (FAIL: hold, slew, stale drop row)
+     - +44.9
+     - 0
+     - -3.0 (shift SS), -2.1 (FF)
+     - 0
+     - 0
+     - 3,982 um2 of cells, 56.6% utilization

@@ -10,28 +10,31 @@ SRAMs) placed four times under a top level (`dcu_top`, four SRAMs).
 <img src="runs/release_top.png" width="180" alt="Routed top level of the clean build: four engines over the strip, M7 wires blended in">
 
 The design is not signed off. `make signoff` has built both levels from a clean checkout to GDS and signed each off whole
-(see [release_signoff](runs/release_signoff.rst)). The engine gives SIGNOFF OPEN with one miss in `signoff/pending`, the
-static drop at its input FIFO's register files. The top gives SIGNOFF OPEN with its misses in `signoff/pending`: setup at
-SS (-74.5 ps, on the tag digit registers), hold at FF (-4.9 ps), 476 pins over the slew limit, the clock slew of one ring
-register, and the static drop. The drop misses of both levels come from the register files' Liberty power, which sign-off
-adds to the specified 2 mW and 3 mW; at the specified power the engine drops 0.47% and the top grid 1.72%. The bus plan and
-flat timing checks fail too. The RTL is frozen (see the specification's RTL freeze section).
+(see [release_signoff](runs/release_signoff.rst)). The engine has since been built again with port budgets derived from
+the routed top, a clock tree 22% shorter, scan chains ordered by clock gate and a denser grid over its FIFO's register files
+(see [engine_closure](runs/engine_closure.rst)). Its whole sign-off now passes setup (+44.9 ps) and the static drop
+(0.42%), and misses hold by 2.1 ps at eight egress outputs at FF and by 3.0 ps at the input beats in shift mode, with 13
+pins 3 ps over the slew limit at FF. These misses stand in `signoff/pending`. The top, not yet built on the new engine,
+gives SIGNOFF OPEN with its misses in `signoff/pending`: setup at SS (-74.5 ps, on the tag digit registers), hold at FF
+(-4.9 ps), 476 pins over the slew limit, the clock slew of one ring register, and the static drop, which sign-off reads at
+the register files' Liberty power. The bus plan and flat timing checks fail too. The RTL is frozen (see the
+specification's RTL freeze section).
 
 ## Targets and measured results
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
 | Setup, engine (placed, ideal clocks) | WNS at least -44 ps at placement | +122.2 ps | [engine_place](runs/engine_place.rst) |
-| Setup, engine (routed, sign-off, func SS) | 0 ps | +15.8 ps | [release_signoff](runs/release_signoff.rst) |
-| Hold, engine (routed, sign-off, FF) | 0 ps | +2.4 ps | [release_signoff](runs/release_signoff.rst) |
+| Setup, engine (routed, sign-off, func SS) | 0 ps | +44.9 ps | [engine_closure](runs/engine_closure.rst) |
+| Hold, engine (routed, sign-off, FF and shift) | 0 ps | -2.1 ps at 8 egress outputs (FF), -3.0 ps at the input beats in shift mode (listed) | [engine_closure](runs/engine_closure.rst) |
 | Setup, top (routed, sign-off, func SS) | 0 ps | -74.5 ps, 248 endpoints (listed) | [release_signoff](runs/release_signoff.rst) |
 | Hold, top (routed, sign-off, FF) | 0 ps | -4.9 ps, 17 endpoints (listed) | [release_signoff](runs/release_signoff.rst) |
-| Hold and setup, flat (routed, SS and FF) | 0 ps | setup -74.5 ps, hold -4.9 ps (-2.8 ps inside two engines), engine output budgets missed by up to 59.4 ps (listed) | [release_signoff](runs/release_signoff.rst) |
-| Slew | 0.32 ns | engine no pin over; top 476 pins over at SS, worst 0.539 ns (listed) | [release_signoff](runs/release_signoff.rst) |
-| SLVT share | at most 28% of cells | engine 17.1%, top 14.4% (both routed) | [release_signoff](runs/release_signoff.rst) |
+| Hold and setup, flat (routed, SS and FF) | 0 ps | clean build: setup -74.5 ps, hold -4.9 ps (-2.8 ps inside two engines); every port group within its new budget by 15.6 ps, which that engine misses (listed) | [engine_closure](runs/engine_closure.rst) |
+| Slew | 0.32 ns | engine 13 pins over at FF, worst 0.323 ns; top 476 pins over at SS, worst 0.539 ns (listed) | [engine_closure](runs/engine_closure.rst), [release_signoff](runs/release_signoff.rst) |
+| SLVT share | at most 28% of cells | engine 17.3%, top 14.4% (both routed) | [engine_closure](runs/engine_closure.rst), [release_signoff](runs/release_signoff.rst) |
 | Engine utilization | 52% at its floorplan | 52.0% | [release_signoff](runs/release_signoff.rst) |
 | Channels between engines | at most 12 um | 2.136 um (columns), 4.320 um (rows) | [release_signoff](runs/release_signoff.rst) |
-| Static IR drop, engine | 0.5% | 0.773% in sign-off's analysis (listed); 0.471% at the specified SRAM power (estimate) | [release_signoff](runs/release_signoff.rst) |
+| Static IR drop, engine | 0.5% | 0.423% in sign-off's analysis and at the specified SRAM power (estimate) | [engine_closure](runs/engine_closure.rst) |
 | Static IR drop, top grid | 2.5% | 3.97% in sign-off's analysis (listed); 1.72% at the specified SRAM power (estimate) | [release_signoff](runs/release_signoff.rst) |
 | DRC, LVS | no error | pass at both levels; DRC on sign-off's sample of 36 of 117 windows (engine) and 126 of 627 (top), LVS traced to the pins | [release_signoff](runs/release_signoff.rst) |
 | Bus plan against the routed top | match | stations, repeaters, feedthroughs match; 11 buses' layers do not (listed) | [release_signoff](runs/release_signoff.rst) |
@@ -43,7 +46,7 @@ flat timing checks fail too. The RTL is frozen (see the specification's RTL free
 | Mutants | 26 of 30, 14 of 20 in control | top 30 of 30 (29 by the design's bench alone), 18 of 20; engine 27 of 30, 19 of 20 | [bench_rtl](runs/bench_rtl.rst) |
 | Scan shift | every chain of both levels | pass, both levels routed | [release_signoff](runs/release_signoff.rst) |
 | Four-state reset | no unknown control output | pass, RTL and routed netlists | [release_signoff](runs/release_signoff.rst) |
-| Sign-off | SIGNOFF PASS at every level | engine SIGNOFF OPEN (drop), top SIGNOFF OPEN (misses in `signoff/pending`) | [release_signoff](runs/release_signoff.rst) |
+| Sign-off | SIGNOFF PASS at every level | engine SIGNOFF FAIL (hold and slew, now listed, and the drop's row, now removed), top SIGNOFF OPEN (misses in `signoff/pending`) | [engine_closure](runs/engine_closure.rst), [release_signoff](runs/release_signoff.rst) |
 
 Figures that include the SRAMs rest on their typical-only views and are estimates. The die is 182.304 x 328.320 um
 (59,854 um2), with engines of 88.992 x 127.980 um.
