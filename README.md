@@ -22,27 +22,28 @@ registers in a band at their pins ([top_band](runs/top_band.rst): setup at globa
 ([ir_new_limits](runs/ir_new_limits.rst)), and `make handoff` collects the views of both levels with a generated pin order.
 The figures below name the run that made them.
 
-Two branches hold back-end work that has not yet been through CI or a whole top run: `engine-closure` (port budgets from
-the routed top, margins, clock gates split over their sinks, scan chains ordered by clock gate, a denser strap grid; its
-engine signs off with setup +44.9 ps and a drop of 0.423%, and misses hold by up to 3.0 ps and slew by 3 ps at FF) and
-`top-routing` (slew estimate, the post-route ECO as a stage, bus-plan keep-outs, bump pads), each with its record in
-`runs/`.
+The engine's closure pass is on main: port budgets derived from the routed top, hold and setup margins, clock gates
+split over their sinks, scan chains ordered by clock gate and a denser strap grid over the FIFO's register files
+([engine_closure](runs/engine_closure.rst): setup +44.9 ps, drop 0.423%; hold misses of up to 3.0 ps and 13 pins 3 ps over
+the slew limit at FF, listed). The top has not yet been built on that engine. The branch `top-routing` holds back-end work
+on the top that has not been through CI or a whole top run (slew estimate, the post-route ECO as a stage, bus-plan
+keep-outs, bump pads), with its records in `runs/`.
 
 ## Targets and measured results
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
 | Setup, engine (placed, ideal clocks) | WNS at least -44 ps at placement | +122.2 ps | [engine_place](runs/engine_place.rst) |
-| Setup, engine (routed, sign-off, func SS) | 0 ps | +15.8 ps | [release_signoff](runs/release_signoff.rst) |
-| Hold, engine (routed, sign-off, FF) | 0 ps | +2.4 ps | [release_signoff](runs/release_signoff.rst) |
+| Setup, engine (routed, sign-off, func SS) | 0 ps | +44.9 ps | [engine_closure](runs/engine_closure.rst) |
+| Hold, engine (routed, sign-off, FF and shift) | 0 ps | -2.1 ps at 8 egress outputs (FF), -3.0 ps at the input beats in shift mode (listed) | [engine_closure](runs/engine_closure.rst) |
 | Setup, top (routed, sign-off, func SS) | 0 ps | -74.5 ps, 248 endpoints (listed) | [release_signoff](runs/release_signoff.rst) |
 | Hold, top (routed, sign-off, FF) | 0 ps | -4.9 ps, 17 endpoints (listed) | [release_signoff](runs/release_signoff.rst) |
-| Hold and setup, flat (routed, SS and FF) | 0 ps | setup -74.5 ps, hold -4.9 ps (-2.8 ps inside two engines), engine output budgets missed by up to 59.4 ps (listed) | [release_signoff](runs/release_signoff.rst) |
-| Slew | 0.32 ns | engine no pin over; top 476 pins over at SS, worst 0.539 ns (listed) | [release_signoff](runs/release_signoff.rst) |
-| SLVT share | at most 28% of cells | engine 17.1%, top 14.4% (both routed) | [release_signoff](runs/release_signoff.rst) |
+| Hold and setup, flat (routed, SS and FF) | 0 ps | clean build: setup -74.5 ps, hold -4.9 ps (-2.8 ps inside two engines); every port group within its new budget by 15.6 ps, which that engine misses (listed) | [engine_closure](runs/engine_closure.rst) |
+| Slew | 0.32 ns | engine 13 pins over at FF, worst 0.323 ns; top 476 pins over at SS, worst 0.539 ns (listed) | [engine_closure](runs/engine_closure.rst), [release_signoff](runs/release_signoff.rst) |
+| SLVT share | at most 28% of cells | engine 17.3%, top 14.4% (both routed) | [engine_closure](runs/engine_closure.rst), [release_signoff](runs/release_signoff.rst) |
 | Engine utilization | 52% at its floorplan | 52.0% | [release_signoff](runs/release_signoff.rst) |
 | Channels between engines | at most 12 um | 2.136 um (columns), 4.320 um (rows) | [release_signoff](runs/release_signoff.rst) |
-| Static IR drop, engine | 0.5% | 0.586% in sign-off's analysis with the register files at Liberty power (listed); 0.471% at the specified SRAM power (estimate) | [ir_new_limits](runs/ir_new_limits.rst) |
+| Static IR drop, engine | 0.5% | 0.423% in sign-off's analysis and at the specified SRAM power (estimate) | [engine_closure](runs/engine_closure.rst) |
 | Static IR drop, top grid | 2.5% | 3.97% in sign-off's analysis (listed); 1.72% at the specified SRAM power (estimate) | [release_signoff](runs/release_signoff.rst) |
 | DRC, LVS | no error | pass at both levels; DRC on sign-off's sample of 36 of 117 windows (engine) and 126 of 627 (top), LVS traced to the pins | [release_signoff](runs/release_signoff.rst) |
 | Bus plan against the routed top | match | stations, repeaters, feedthroughs match; 11 buses' layers do not (listed) | [release_signoff](runs/release_signoff.rst) |
@@ -54,7 +55,7 @@ engine signs off with setup +44.9 ps and a drop of 0.423%, and misses hold by up
 | Mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 17 of 20 (survivors 3, 91, 100, 108); engine 27 of 30, 17 of 20 (survivors 1, 4, 23; 91, 97, 103), at the current RTL | [bench_rtl](runs/bench_rtl.rst) |
 | Scan shift | every chain of both levels | pass, both levels routed | [release_signoff](runs/release_signoff.rst) |
 | Four-state reset | no unknown control output | pass, RTL and routed netlists | [release_signoff](runs/release_signoff.rst) |
-| Sign-off | SIGNOFF PASS at every level | engine SIGNOFF OPEN (drop), top SIGNOFF OPEN (misses in `signoff/pending`) | [release_signoff](runs/release_signoff.rst) |
+| Sign-off | SIGNOFF PASS at every level | engine SIGNOFF FAIL (hold and slew, now listed, and the drop's row, now removed), top SIGNOFF OPEN (misses in `signoff/pending`) | [engine_closure](runs/engine_closure.rst), [release_signoff](runs/release_signoff.rst) |
 
 Figures that include the SRAMs rest on their typical-only views and are estimates. The die is 182.304 x 328.320 um
 (59,854 um2), with engines of 88.992 x 127.980 um.
