@@ -150,17 +150,17 @@ Every bus runs from a register to a register. None has a repeater along its rout
      - 267 each
      - response pins
      - pin register, lookup stage and skid of the port
-     - strip, M2 to M6
+     - strip, M2 to M7
    * - ``alloc``
      - 36
      - allocation pins
      - scoreboard pin register
-     - strip, M2 to M6
+     - strip, M2 to M7
    * - ``engine0_in``, ``engine3_in``
      - 266 each
      - distributor bus register
      - near engine's pin flops
-     - strip, M2 to M6
+     - strip, M2 to M7
    * - ``engine1_in``, ``engine2_in``
      - 266 each
      - distributor bus register
@@ -170,7 +170,7 @@ Every bus runs from a register to a register. None has a repeater along its rout
      - 260 each
      - near engine's egress register
      - egress station, then the outer pin group
-     - strip, M2 to M6
+     - strip, M2 to M7
    * - ``engine1_eg``, ``engine2_eg``
      - 260 each
      - far engine's egress register
@@ -189,18 +189,28 @@ Every bus runs from a register to a register. None has a repeater along its rout
 
 A far engine's buses leave its south edge into the row channel, step up to M7 there and run straight down over the near
 engine into the strip. The near engines route only up to M6, so their abstract blocks M1 to M6 over their cores and leaves
-M7 free. The
-top's own M7 supply straps take about 12% of the tracks over an engine, which leaves about 1,220 tracks for the 551 nets
-that cross each near engine (in and egress buses, control and one ring link).
+M7 free. The top's own M7 supply straps take about 12% of the tracks over an engine, which leaves about 1,220 tracks for
+the 551 nets that cross each near engine (in and egress buses, control and one ring link).
+
+The abstract obstructs M1 to M6 only as far as the engine's own shapes reach, which stops 2.137 um short of its north
+edge. This turn band is free to the top's router on every layer, and the far engines' buses use it together with the row
+channel to turn from their M5 pins to free M7 tracks. The row channel alone is not enough: with the band closed by routing
+blockages, global routes of the clean build's tree ended with overflow after all 50 congestion iterations, beside the near
+engines' outer edges, where the M7 straps leave the fewest tracks. So a far engine's bus may use M2 to M6 in the
+turn band (``turn_band_um`` in ``bus_plan.json``) and only M7 over the rest of the near engine.
+
+The strip buses use M7 as well as M2 to M6. A third of their pins stand on M7, and the four register files, whose
+obstructions cover M1 to M4, stand over the response pins, so M5 and M7 are the only vertical layers there. M7 also
+carries the distributor's long wires across the strip. With the global router given no M7 capacity in the strip outside
+the pin band, the register files and the top 6.48 um, the setup TNS at global route grew from -6.9 ns to -28.1 ns, most
+of it on the distributor's buses, so M7 stays open in the strip.
 
 In the first placements, repair added a buffer on 130 to 200 of the far engines' 520 egress nets where they enter the
 strip, because the engine's output drivers see about 140 um of wire. These buffers sit in the strip at the end of the
 route.
 
-The first routed top does not keep to the layers yet. The far engines' buses turn on M4 to M6 in the 2.1 um between each
-near engine's core and its north edge, which the abstract leaves open, and the strip buses use M7 in places beyond their
-pins. ``make check-bus-plan`` reports both, and they are listed as misses. A routing blockage on M1 to M6 over each engine's
-whole outline, and M7 kept out of the strip outside the pins, will hold the router to the plan.
+``make check-bus-plan`` holds the routed top to these layers. On the clean build's top only two inputs of engine 1 fail
+it, which run up on M7 from the strip over engine 3.
 
 Power
 -----
@@ -234,16 +244,20 @@ through a macro grid that only adds vias.
      - whole core
    * - M8, M9
      - 1.6 um
-     - 10.8 um, VDD and VSS 5.4 um apart
+     - 5.4 um, VDD and VSS 2.7 um apart
      - whole core
 
 The via arrays between M6 and M7 use a cut pitch of 0.078 um, and those between M8 and M9 0.114 um, because the default
 arrays break the rule deck's cut spacing.
 
+M8 and M9 carry no signals, so their straps stand twice as dense as M7's. The spacing of 1.1 um between a VDD and a VSS
+strap keeps the rule deck's 1 um for wide metal.
+
 The supply bumps stand on a 20 um checkerboard centred on the die, so each rail has a bump every 40 um along both axes.
-Each bump is a 16 um pad that feeds every M9 strap of its rail beneath it, at three points a strap. These points are the
-block pins of ``VDD`` and ``VSS`` and also the sign-off tool's supply sources, listed in
-``flow/dcu_top/power_sources.toml``.
+Each bump is a 16 um pad that lands on every M9 strap of its rail beneath it along the whole pad. It is modelled as ten
+squares of the strap's width (1.6 um) side by side along each such strap. These squares are the block pins of ``VDD``
+and ``VSS`` and also the sign-off tool's supply sources, listed in ``flow/dcu_top/power_sources.toml``, which the grid
+stage writes (``make top-sources`` copies it into the repository).
 
 Working with the plan
 ---------------------

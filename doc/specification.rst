@@ -187,12 +187,18 @@ Power
 The engine has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The top adds M7 straps over everything and an
 M8 and M9 mesh, joined to the engines' M6 pins from M7. The SRAMs alone draw 92 mW (3 mW for each 128x64 and 2 mW for each
 64x64), about 1.5 W/mm2 before any logic. The static IR-drop limit of 3% is shared as 0.5% inside the engine and 2.5% in the
-top grid, because the drops of the two levels add. The top is fed at source points on its M9 straps, for each rail at a pitch
-of 40 um, standing for the package bumps. They are listed in ``flow/dcu_top/power_sources.toml``.
+top grid, because the drops of the two levels add.
 
-Note that ``signoff`` adds the SRAM figures above to each register file's Liberty power (about 6.2 mW on the workload), so
-its drop analysis draws 8.2 mW from each 64x64 file and 9.2 mW from each 128x64 file. ``make check-ir`` repeats the analysis
-with the register files at the figures above alone and the logic at the power of the level's sign-off run.
+The top is fed from package bumps on a 20 um checkerboard centred on the die, VDD and VSS alternating, so each rail has a
+bump every 40 um along both axes. Each bump has a 16 um pad, which leaves 4 um between neighbouring pads. A pad lands on
+every M9 strap of its rail beneath it, and it is modelled as source points along each such strap over the pad's whole
+length, one every strap width (1.6 um). M9 is thin (0.4 ohm a square), so feeding a strap at a few points under the pad
+would add a drop in the strap that the pad itself does not have. The points are listed in ``flow/dcu_top/power_sources.toml``, which the top's
+grid stage writes.
+
+Note that ``signoff`` analyses the drop at each register file's Liberty power (about 6.2 mW on the workload), which is
+above the figures given here. ``make check-ir`` repeats the analysis with the register files at the figures above and the
+logic at the power of the level's sign-off run.
 
 Clocks and test
 ---------------

@@ -810,7 +810,8 @@ puts "bus plan: repeaters on the bus wires (plan 0, port buffers and repair incl
 # Check the routed layers
 # A strip route keeps every segment on the plan's layers and off the engines, except
 # where it meets a pin on another layer. A route over an engine keeps every
-# segment above that engine on the plan's layers, and must have one there.
+# segment above that engine on the plan's layers, except in the turn band under
+# the engine's north edge, and must have one there.
 set routed 0
 foreach net [$top getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -822,6 +823,7 @@ if {!$routed} {
   lappend unchecked "routed layers (the database has no signal wires)"
 } else {
   set tolerance [expr {round(1.0 * $dbu)}]
+  set turn_band [expr {[dict exists $plan turn_band_um] ? round([dict get $plan turn_band_um] * $dbu) : 0}]
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
   foreach bus [dict get $plan buses] {
@@ -882,7 +884,8 @@ if {!$routed} {
           foreach name $above {
             if {$name in $over} {
               dict incr over_segments $name
-              if {$layer ni $bus_layers} {
+              set in_turn [expr {$y1 >= [[dict get $engine_box $name] yMax] - $turn_band}]
+              if {$layer ni $bus_layers && !$in_turn} {
                 lappend problems "[plain [$net getName]] runs over $name on $layer at $where"
               }
             } else {

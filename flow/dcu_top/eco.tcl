@@ -9,6 +9,7 @@ drop_test_pin_setup
 
 set block [ord::get_db_block]
 set reports $stage_dir/reports
+file mkdir $reports
 set stop_after [expr {[info exists ::env(ECO_STOP)] ? $::env(ECO_STOP) : "route"}]
 
 # Extract the routed wires
@@ -25,7 +26,7 @@ foreach corner $corners {
   read_spef -corner $corner $spef
 }
 report_corners "routed"
-report_check_types -max_slew -violators > $reports/eco_slew_before.rpt
+report_slew_misses "as routed" $reports/eco_slew_before.rpt
 
 # Record every net's pins
 # A net whose cells moved, were resized or were added loses its wire below.
@@ -104,20 +105,19 @@ foreach move $moves {
 # Open the incremental route
 # The layers and derates are the global route's own.
 remove_fillers
-set_routing_layers -signal M2-M8 -clock M4-M8
-set_global_routing_layer_adjustment M2-M6 0.25
-set_global_routing_layer_adjustment M7 0.0
-set_global_routing_layer_adjustment M8 1.0
+source [file join [file dirname [info script]] route_layers.tcl]
 read_guides $stage_dir/route.guide
 global_route -start_incremental
 
 # Repair on the extracted wires
-# Changed nets are estimated from placement until they are routed again.
-repair_design -verbose
+# Changed nets are estimated from placement until they are routed again, so
+# slew is repaired with a 10% margin.
+repair_design -slew_margin 10 -verbose
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap -verbose
 repair_hold 5 -max_buffer_percent 5
 report_corners "after repair"
 report_port_skew
+report_slew_misses "after the repair" $reports/eco_slew_after.rpt
 
 # Legalize the new and resized cells alone
 set locked {}

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] .. scripts load_corners.tcl]
 foreach corner $corners {
   read_liberty -corner $corner $::env(ENGINE_VIEWS)/dcu_engine_$corner.lib
 }
-load_stage 9_route
+load_stage 9_eco
 drop_test_pin_setup
 
 set block [ord::get_db_block]

@@ -39,8 +39,15 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
+# M8 and M9 carry no signals, so they take twice M7's strap count, VDD and VSS
+# 2.7 um apart, which leaves the 1 um that wide straps need between them.
+set mesh_width 1.6
+set mesh_pitch 5.4
+set mesh_offset [expr {$mesh_pitch / 4}]
+foreach layer {M8 M9} {
+  add_pdn_stripe -grid core -layer $layer -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
+    -pitch $mesh_pitch -offset $mesh_offset
+}
 
 # Join the layers
 # pdngen's own V6 and V8 arrays are closer than the rule deck allows, hence the cut pitches.
@@ -70,9 +77,10 @@ foreach blockage $blockages {
 
 # Place the supply bumps
 # Bumps stand on a 20 um checkerboard centred on the die, so each rail has one
-# every 40 um along both axes. A bump feeds every M9 strap of its rail under its
-# 16 um pad, at three points a strap. Each point is a block pin as well, a strap's
-# width square, so the grid checks see the same feeds as sign-off's sources.
+# every 40 um along both axes. A bump's 16 um pad lands on every M9 strap of its
+# rail beneath it, along the whole pad. M9 is thin, so the pad is modelled as
+# squares of the strap's width side by side along each strap, which are block
+# pins as well, so the grid checks see the same feeds as sign-off's sources.
 set bump_pitch 20.0
 set pad 16.0
 set die_width [expr {double([$die xMax]) / $dbu}]
@@ -98,7 +106,7 @@ for {set column 0} {$column < $columns} {incr column} {
     set y [expr {$y0 + $row * $bump_pitch}]
     foreach strap [dict get $straps $rail] {
       if {abs($strap - $x) > $pad / 2} continue
-      foreach offset {-5.4 0 5.4} {
+      for {set offset [expr {($mesh_width - $pad) / 2}]} {$offset < $pad / 2} {set offset [expr {$offset + $mesh_width}]} {
         dict lappend sources $rail [list $strap [expr {$y + $offset}]]
       }
     }
@@ -107,7 +115,7 @@ for {set column 0} {$column < $columns} {incr column} {
 
 # Make each point a block pin
 set m9 [$tech findLayer M9]
-set half [expr {round(0.8 * $dbu)}]
+set half [expr {round($mesh_width / 2 * $dbu)}]
 foreach rail {VDD VSS} {
   set net [$block findNet $rail]
   set bterm [$block findBTerm $rail]

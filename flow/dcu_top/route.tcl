@@ -43,19 +43,21 @@ if {$step eq "detail"} {
 load_stage 7_cts
 drop_test_pin_setup
 
+# Correct the estimate's wire capacitance
+# Against the extraction of the routed top, the kit's figures put too little
+# capacitance on the upper layers. Fitted over the 12,471 nets with global
+# routes, the extraction per micron of global route was 1.17 times the
+# estimate on M3, 1.08 on M4, 1.10 on M5, 1.18 on M6 and 1.25 on M7, mostly
+# coupling between the dense M7 buses over the near engines. M2 and the
+# resistances stay as the kit has them, since they estimate high.
+set_layer_rc -layer M3 -resistance 3.63251E-02 -capacitance 1.807E-01
+set_layer_rc -layer M4 -resistance 2.03083E-02 -capacitance 2.045E-01
+set_layer_rc -layer M5 -resistance 1.93005E-02 -capacitance 1.890E-01
+set_layer_rc -layer M6 -resistance 1.18619E-02 -capacitance 2.086E-01
+set_layer_rc -layer M7 -resistance 1.25311E-02 -capacitance 1.833E-01
+
 # Set the routing layers
-# Signals and clocks stay on M2 to M7. The global router blocks the top layer
-# over any macro whose obstructions reach the layer below it, which closed M7
-# over all four engines and left the far engines' buses nowhere to go (269,000
-# overflow). M8 is therefore the router's top layer but has no capacity, so M7
-# stays open over the engines.
-# M7 is not derated. Over the engines it carries straight buses alone, and
-# under each supply strap only about four tracks are left, which a derate of
-# 0.1 cut to three, one short for the far engines' pins in those columns.
-set_routing_layers -signal M2-M8 -clock M4-M8
-set_global_routing_layer_adjustment M2-M6 0.25
-set_global_routing_layer_adjustment M7 0.0
-set_global_routing_layer_adjustment M8 1.0
+source [file join [file dirname [info script]] route_layers.tcl]
 
 # Summarize the worst path of each path group
 # Paths within one clock are the register paths. Paths between the clocks are
@@ -106,7 +108,10 @@ proc legalize_and_route {step} {
 }
 
 # Repair on global-route parasitics
-repair_design
+# Even with the capacitance corrected, the estimate put the extracted slew
+# misses at a median of 0.77 of their slew, so slew is repaired with a 30%
+# margin, which on the routed top would have caught 463 of its 491 misses.
+repair_design -slew_margin 30
 legalize_and_route repair_design
 
 set setup_margin 10
@@ -115,6 +120,7 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_hold $hold_margin -max_buffer_percent 40
 legalize_and_route timing_repair
 report_groups "after timing repair"
+report_slew_misses "on global-route parasitics" $reports/slew_global_route.rpt
 report_port_skew
 report_clock_skew -setup -include_internal_latency
 report_clock_skew -hold -include_internal_latency

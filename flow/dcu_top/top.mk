@@ -107,23 +107,26 @@ $(TOP_DIR)/8_global_route.odb: $(TOP_DIR)/7_cts.odb flow/dcu_top/route.tcl
 # so it takes fourteen threads, and so do the clock tree and global routing
 # before it. The counts are fixed, since the results depend on them.
 TOP_ROUTE_THREADS ?= 14
-$(TOP_DIR)/7_cts.odb $(TOP_DIR)/8_global_route.odb $(TOP_DIR)/9_route.odb: BACKEND_THREADS = $(TOP_ROUTE_THREADS)
+$(TOP_DIR)/7_cts.odb $(TOP_DIR)/8_global_route.odb $(TOP_DIR)/9_route.odb $(TOP_DIR)/9_eco.odb: \
+	BACKEND_THREADS = $(TOP_ROUTE_THREADS)
+$(TOP_DIR)/8_global_route.odb $(TOP_DIR)/9_eco.odb: flow/dcu_top/route_layers.tcl
 $(TOP_DIR)/9_route.odb: $(TOP_DIR)/8_global_route.odb flow/dcu_top/route.tcl
 	$(call top_backend,9_route,flow/dcu_top/route.tcl,ROUTE_STEP=detail)
 
 # ECO on the routed top
 # Repairs slew, setup and hold on the stage's own extraction, moves far clock
-# sinks to nearer leaves and routes the changed nets. The finish stage still
-# reads 9_route.odb, since this stage's routing has not been judged yet.
-# TOP_ECO_STOP=place stops after legalization and writes 9_eco_placed.odb.
+# sinks to nearer leaves and routes the changed nets alone. The finish stage
+# reads its database. TOP_ECO_STOP=place stops after legalization and writes
+# 9_eco_placed.odb instead, for a trial.
 TOP_ECO_STOP ?= route
 .PHONY: top-eco
-top-eco: $(TOP_DIR)/9_route.odb flow/dcu_top/eco.tcl
+top-eco: $(TOP_DIR)/9_eco.odb
+$(TOP_DIR)/9_eco.odb: $(TOP_DIR)/9_route.odb flow/dcu_top/eco.tcl
 	$(call top_backend,9_eco,flow/dcu_top/eco.tcl,ECO_STOP=$(TOP_ECO_STOP))
 
 # The finish stage writes the database, DEF, netlist, GDS and bus plan report
 # together. The engine's GDS is merged once the engine flow has written it.
-$(TOP_DIR)/final.odb: $(TOP_DIR)/9_route.odb flow/dcu_top/finish.tcl $(wildcard $(ENGINE_GDS))
+$(TOP_DIR)/final.odb: $(TOP_DIR)/9_eco.odb flow/dcu_top/finish.tcl $(wildcard $(ENGINE_GDS))
 	$(call top_backend,10_finish,flow/dcu_top/finish.tcl)
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb ;

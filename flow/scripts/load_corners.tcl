@@ -88,6 +88,16 @@ proc report_corners {title} {
   }
 }
 
+# Count the pins over their slew limit
+proc report_slew_misses {title report} {
+  report_check_types -max_slew -violators -no_line_splits > $report
+  set channel [open $report]
+  set count [regexp -all -line {VIOLATED} [read $channel]]
+  close $channel
+  puts "slew: $count pins over the limit $title, see $report"
+  return $count
+}
+
 # Report how far the port registers are clocked from the mean
 # Sign-off holds them within 5% of the period (or 30 ps) of the mean arrival
 # of all registers of their clock, at every corner.

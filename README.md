@@ -84,8 +84,8 @@ else running.
 | `make engine-final` | The engine through clock tree, routing, fill and GDS |
 | `make engine-views` | The engine's LEF abstract, Liberty for each corner, netlist and SDC |
 | `make engine-signoff` | The whole `signoff` run of the routed engine |
-| `make top-final` | The top through clock tree, routing, fill and GDS |
-| `make top-eco` | Repair of the routed top on its extracted wires, and routing of the changed nets (not yet part of `make signoff`) |
+| `make top-final` | The top through clock tree, routing, the post-route ECO, fill and GDS |
+| `make top-eco` | Repair of the routed top on its extracted wires, and routing of the changed nets; the finish stage reads its database |
 | `make top-signoff` | The whole `signoff` run of the routed top |
 | `make signoff` | Every level to GDS, `signoff` on each, then the own checks (`scripts/signoff_all.sh`, hours) |
 | `make own-checks` | The four-state reset check, the SLVT share and the scan shift simulation of both levels |
