@@ -189,3 +189,39 @@ measured there.
      - 0
      - 0 judged markers
      - 6,122 um2 of cells, 35,625 cells
+   * - :doc:`top_slew`
+     - top
+     - global routing stage with the corrected estimate, from the clean build's tree; stopped at its hold bar
+     - -93.0 (estimate)
+     - -19,954 (estimate)
+     - -67.3 (FF, estimate)
+     - 0
+     - not run
+     - 864 slew buffers, 643 hold buffers, 73 slew pins left
+   * - :doc:`top_bus_layers`
+     - top
+     - global route trials of blockages and M7 keep-outs, first route only
+     - -193.5 to -183.1 (estimate, before repair)
+     - -28,100 to -6,929 (estimate)
+     - not judged
+     - 36 and 567 with the engines' bands closed, 0 otherwise
+     - not run
+     -
+   * - :doc:`top_eco_stage`
+     - top
+     - ECO stage on the clean build's routed top, to legalization
+     - -12.2 (estimate)
+     - -16.1 (estimate)
+     - +5.1 (FF, estimate)
+     - not run
+     - not run
+     - 261 buffers, 25 hold buffers, 342 cells resized
+   * - :doc:`top_ir`
+     - top
+     - power and drop on a copy of the routed top with the new bumps and mesh
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - drop VDD 2.42%, VSS 2.24% at 325.4 mW

@@ -15,10 +15,11 @@ Causes
 ------
 
 The far engines' buses. The engine's abstract (``views/dcu_engine.lef``) obstructs M1 to M6 from 0.864 to 88.835 um
-across and from 0 to 125.843 um up, which is as far as the engine's own shapes reach. Its outline is 88.992 x 127.980 um,
-so a band of 2.137 um along the north edge is free to the top's router on every layer. Of the 630 segments that the check
-found over a near engine, 626 lay in that band (y 192.8 to 194.9 um), where the router turned the far engines' buses on
-M2 to M6 on their way from the row channel to M7. Two of the others are inputs of engine 1 that run up on M7 over engine 3.
+across and from 0 to 125.843 um up, which is as far as the engine's own shapes reach. Its outline is 88.992 x 127.980
+um, so a band of 2.137 um along the north edge is free to the top's router on every layer. Of the 630 segments that the
+check found over a near engine, 626 lay in that band (y 192.8 to 194.9 um), where the router turned the far engines'
+buses on M2 to M6 on their way from the row channel to M7. Two of the others are inputs of engine 1 that run up on M7
+over engine 3.
 
 The strip buses. Of the 129 M7 segments that the check found on strip buses, 81 start within 4.32 um of the south edge,
 next to the M7 pins, which a third of every bus has. Another 17 lie over the four scoreboard register files, whose
@@ -57,8 +58,8 @@ clean build's own stage converges there after 10 congestion iterations (11 min 1
      - -183.1 ps, -28.1 ns
 
 Every trial has the corrected capacitance of :doc:`top_slew`, and the two that closed M7 in the strip and blocked the
-bands also had a repeater on each far engine input in the top rows of the strip. The overflow of the blocked runs lay beside the
-near engines' outer edges (x below 4.6 um and above 177 um, y 186 to 195 um), on far engine egress nets:
+bands also had a repeater on each far engine input in the top rows of the strip. The overflow of the blocked runs lay
+beside the near engines' outer edges (x below 4.6 um and above 177 um, y 186 to 195 um), on far engine egress nets:
 
 .. code-block:: text
 
@@ -68,8 +69,8 @@ near engines' outer edges (x below 4.6 um and above 177 um, y 186 to 195 um), on
    Total          2390278       1014964           42.46%             6 /  7 / 567
    [ERROR GRT-0116] Global routing finished with congestion.
 
-So the row channel of 4.32 um cannot take every turn from the far engines' M5 pins to a free M7 track, and taking M7
-out of the strip quadruples the setup TNS, most of it on the distributor's buses (worst
+So the row channel of 4.32 um cannot take every turn from the far engines' M5 pins to a free M7 track, and taking M7 out
+of the strip quadruples the setup TNS, most of it on the distributor's buses (worst
 ``u_distributor/g_engine[3].bus_payload[89]``). In both cases the routed layer is the right one.
 
 Fix
@@ -97,7 +98,25 @@ took them up over engine 3. Nothing in the global route prevents that, and they 
 Effect at global route
 ----------------------
 
-RESULTS_GUIDES
+The stage as committed (corrected estimate, layers as before) routed the clean build's tree globally in the run of
+:doc:`top_slew`. Its guides, read back from ``8_global_route_failed.odb``, against the clean build's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Guides on M2 to M6 over a near engine (far engine buses)
+     - Clean build
+     - Changed stage
+   * - In the turn band
+     - 1,885 on 406 nets
+     - 1,895 on 411 nets
+   * - Below the turn band
+     - 8 on 8 nets
+     - 8 on 8 nets
+
+The eight below the band are vertical guides in the gcell column that covers engine 3's east sliver, within the check's
+1 um at an engine's edge. Guides on M7 in the strip: 390 on the strip buses' nets and 1,165 on the far buses' before,
+408 and 1,205 after. The global route thus keeps to the corrected plan, as the clean build's did.
 
 What was not run
 ----------------

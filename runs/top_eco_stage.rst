@@ -15,15 +15,15 @@ The stage keeps its routing to the nets that changed:
    setup and hold.
 #. It legalizes the new and resized cells alone, with every unchanged cell locked.
 #. It destroys the wires of the nets whose pins changed or moved, and of no other net, closes the incremental global
-   route and routes in detail. Detailed routing keeps every other wire.
+   route with at most five congestion iterations and routes in detail.
 
 It reports the slew misses as routed and after the repair (``reports/eco_slew_before.rpt`` and ``eco_slew_after.rpt``).
 
 Trial on the clean build
 ------------------------
 
-The stage ran on a copy of the clean build's ``9_route.odb`` and ``route.guide`` with ``ECO_STOP=place``, on four threads,
-in 342 s and 2.5 GB:
+The stage ran on a copy of the clean build's ``9_route.odb`` and ``route.guide`` with ``ECO_STOP=place``, on four
+threads, in 342 s and 2.5 GB:
 
 .. code-block:: text
 
@@ -59,20 +59,36 @@ in 342 s and 2.5 GB:
      - 42.3 ps (bar 44.4 ps)
      - 42.3 ps
 
-Eleven registers moved to a nearer leaf. Of the 88 pins left over the limit, 46 drive far engine inputs, whose wire
-runs 130 um over the near engine with no row under it for a buffer, 34 are in the strip, 7 are on nets that the repair
-made, and one is a far engine's egress net. The figures after the repair are estimates, since the 1,261 changed nets have
-no wire yet.
+Eleven registers moved to a nearer leaf. Of the 88 pins left over the limit, 46 drive far engine inputs, whose wire runs
+130 um over the near engine with no row under it for a buffer, 34 are in the strip, 7 are on nets that the repair made,
+and one is a far engine's egress net. The figures after the repair are estimates, since the 1,261 changed nets have no
+wire yet.
 
 The margin is new in this run, so the repair found 618 slew misses where the earlier trial found 474.
+
+Incremental routing
+-------------------
+
+The routing ran twice on the same copy, with four threads. The first time, the incremental global route was left to clear
+every overflow. After 70 minutes it was still in FastRoute's maze routing of the changed nets, and it was stopped:
+
+.. code-block:: text
+
+   #0  grt::FastRouteCore::mazeRouteMSMD(...)
+   #1  grt::FastRouteCore::run()
+   #2  grt::GlobalRouter::findRouting(...)
+   #3  grt::GlobalRouter::updateDirtyRoutes(bool)
+   #4  grt::GlobalRouter::endIncremental(bool)
+
+The stage now closes the incremental route with five congestion iterations and leaves what overflow remains to the
+detailed router (``global_route -end_incremental -congestion_iterations 5 -allow_congestion``). The second time the
+incremental global route ended in about 9 minutes, with congestion left (``GRT-0115``), and detailed routing started.
 
 What was not run
 ----------------
 
-The incremental routing was started on the same copy with four threads, with a version of the layer settings that gave
-the global router no M7 capacity inside the strip, and stopped after 33 minutes with nothing in its log after the count
-of changed nets. The clean build's wires use M7 inside the strip, so that version started the incremental global route
-with overflow. With the layer settings as committed the routing was not run, so the stage's routing time on fourteen
-threads is not known. ``signoff help closing`` puts a plain detailed route at about 2 minutes per 10,000 cells, and an
-ECO of 40 hold buffers on a routed block at 15 minutes. Nothing was extracted after the ECO, so its slew and timing after
-routing are not known.
+Detailed routing was stopped 5 minutes into its first iteration, before its first progress report, at 10.6 GB and still
+growing, 32 minutes after the stage started, for lack of time. So whether the ECO routes clean, and
+how long its detailed routing takes, is not known. Nothing was extracted after the ECO, so its slew and timing after
+routing are not known, and the time of the stage on fourteen threads is not known. ``signoff help closing`` puts a plain
+detailed route at about 2 minutes per 10,000 cells, and an ECO of 40 hold buffers on a routed block at 15 minutes.

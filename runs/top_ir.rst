@@ -1,15 +1,17 @@
 Top supply bumps and mesh
 =========================
 
-The clean build's top dropped 3.97% on VDD and 3.49% on VSS in sign-off's analysis, against the specification's 2.5%,
-at the far engines' supply pins (see :doc:`release_signoff`). That analysis drew each engine's own run's 88.7 mW and
-9.2 mW from each scoreboard register file, because the sign-off limits then added the specified figures to each file's
-Liberty power. The limits now add nothing, so the engine's own power analysis was run again on the clean build's engine
-under them:
+The clean build's top dropped 3.97% on VDD and 3.49% on VSS in sign-off's analysis, against the specification's 2.5%, at
+the far engines' supply pins (see :doc:`release_signoff`). That analysis drew each engine's own run's 88.7 mW and 9.2 mW
+from each scoreboard register file, because the sign-off limits then added the specified figures to each file's Liberty
+power. The limits now add nothing, so the engine's own power analysis was run again on the clean build's engine under
+them:
 
 .. code-block:: text
 
-   signoff run signoff/dcu_engine.toml --only power --out build/signoff/dcu_engine
+   signoff run signoff/dcu_engine.toml --only power,lvs --out build/signoff/dcu_engine
+   PASS  lvs          7 of 7 items passed, 127 s
+   PASS  power        4 of 4 items passed, 314 s
    figures: power_mw=68.717
 
 Two things in the top's grid were changed, both in the grid stage (``flow/dcu_top/pdn.tcl``):
@@ -20,19 +22,20 @@ Two things in the top's grid were changed, both in the grid stage (``flow/dcu_to
 * The M8 and M9 straps stood at a 10.8 um pitch for each rail. Neither layer carries a signal, so they now stand at
   5.4 um, VDD and VSS 2.7 um apart, with the same 1.6 um width.
 
-The M7 straps were left as they are, 0.544 um at 10.8 um, because the far engines' buses need the tracks between them over
-the near engines.
+The M7 straps were left as they are, 0.544 um at 10.8 um, because the far engines' buses need the tracks between them
+over the near engines.
 
 How it was judged
 -----------------
 
 No top was built with the new grid. The new mesh was grafted into a copy of the clean build's routed top: the M8 and M9
-straps and the V7 and V8 arrays were taken out and those of a grid stage run with the new ``pdn.tcl`` on the clean build's
+straps and the V7 and V8 arrays were taken out and those of a grid stage run with the new ``pdn.tcl`` on the clean
+build's
 ``1_macro_place.odb`` put in. The M1 to M7 grid of both is the same, and a graft of the unchanged grid gave exactly the
 clean build's figures.
 
-The project's own analysis (``scripts/ir_drop.tcl``, register files at the specified power, logic and engines at their
-sign-off power) on each variant:
+The project's own analysis (``scripts/ir_drop.tcl``, register files at the specified power and every other cell at the
+clean build's sign-off power, 38.9 mW an engine) on each variant:
 
 .. list-table::
    :header-rows: 1
@@ -54,15 +57,15 @@ sign-off power) on each variant:
      - 1.366% at ``u_engine1``
      - 1.254% at ``u_engine3``
 
-A variant with one more row and column of bumps, which fit on the die, gave 1.381% and 1.230%: the field moves by half
-a pitch, and the far engines gain nothing from it, so the bump field was left as it was.
+A variant with one more row and column of bumps, which fit on the die, gave 1.381% and 1.230%: the field moves by half a
+pitch, and the far engines gain nothing from it, so the bump field was left as it was.
 
 Sign-off
 --------
 
 ``signoff run signoff/dcu_top.toml --only power,ir`` ran three times on copies in ``build/``, each with the engine's power
-run above beside it (68.72 mW an engine) and the register files at their Liberty power. The top drew 325.4 mW in each, on
-the clean build's workload activity.
+run above beside it (68.72 mW an engine) and the register files at their Liberty power. The top drew 325.4 mW in each,
+on the clean build's workload activity.
 
 .. list-table::
    :header-rows: 1
@@ -114,4 +117,5 @@ What was not run
 
 No top was rebuilt from the new grid stage, so routing, DRC and the grid check were not run on the new mesh. Its straps
 keep the rule deck's widths and spacings (1.6 um wide, 1.1 um apart, under the 2 um maximum), and the V8 arrays keep the
-cut pitch of the old grid. The engine's whole sign-off run was not repeated under the new limits, only its power and LVS.
+cut pitch of the old grid. The engine's whole sign-off run was not repeated under the new limits, only its power and
+LVS.

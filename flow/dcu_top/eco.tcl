@@ -153,7 +153,10 @@ if {$stop_after eq "place"} {
 }
 
 # Route the changed nets
-global_route -end_incremental
+# Left to clear every overflow, the incremental global route of the clean
+# build's ECO spent over an hour in maze routing, so it gets five congestion
+# iterations and leaves any overflow to the detailed router.
+global_route -end_incremental -congestion_iterations 5 -allow_congestion
 set_routing_layers -signal M2-M7 -clock M4-M7
 set drc_report $reports/eco_drc.rpt
 detailed_route -output_drc $drc_report -output_maze $stage_dir/logs/eco_maze.log -droute_end_iter 64 -verbose 1
