@@ -8,6 +8,12 @@ if {$step eq "global"} {
   load_stage 3_pins
   check_constraints
 
+  # Drop the test pins' setup
+  # scan_en and test_mode switch only at the shift clock and both modes hold
+  # them by case analysis, as in the later stages. The engine's scan_en budget
+  # leaves its pin a setup check of over 1 ns here, which would steer placement.
+  drop_test_pin_setup
+
   # Buffer the ports
   buffer_ports
 
@@ -197,6 +203,7 @@ if {$step eq "global"} {
 }
 
 load_stage 5_scan_stitch
+drop_test_pin_setup
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
