@@ -114,7 +114,7 @@ engine-route: $(ENGINE_DIR)/9_route.odb
 engine-final: $(ENGINE_DIR)/final.gds
 engine-views: $(ENGINE_VIEWS)/dcu_engine.lef $(ENGINE_VIEWS)/dcu_engine_TT.lib $(ENGINE_VIEWS)/dcu_engine_FF.lib
 
-$(ENGINE_DIR)/7_cts.odb: $(ENGINE_DIR)/6_detail_place.odb flow/scripts/cts.tcl flow/scripts/load_corners.tcl
+$(ENGINE_DIR)/7_cts.odb: $(ENGINE_DIR)/6_detail_place.odb flow/scripts/cts.tcl flow/scripts/clock_gates.tcl flow/scripts/load_corners.tcl
 	$(call engine_backend,7_cts,cts)
 
 # Global routing saves 8_global_route.odb on the way.

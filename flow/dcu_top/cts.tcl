@@ -33,9 +33,20 @@ foreach engine $engines {
 }
 puts "cts: [llength $srams] register files and [llength $engines] engines taken off the clocks"
 
+# Split the large clock gates over their sinks
+# The skids', egress stations' and distributor's gates drive 256 to 265 flops
+# each. Left whole, the egress gates' ICGx1 stood 40 um from their trees on
+# the feeding leaf's side, with 111 ps and 189 ps of slew at global route, and
+# the distributor's bus branches came 58 ps before the free registers that
+# feed them.
+source [file join [file dirname [info script]] .. scripts clock_gates.tcl]
+split_clock_gates 40
+
 # Build the top's tree
+# The tree that feeds the clock gates groups them within 20 um, as in the
+# engine.
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable \
-  -repair_clock_nets
+  -macro_clustering_max_diameter 20 -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -129,25 +140,19 @@ proc add_stage {net_name pins name location} {
 # Hang the engines on the clocks
 # Buffers at the clock pin split the clock: one feeds the top's tree, and one
 # for each column of engines feeds a buffer for each engine at the top of the
-# strip under its pin. The
-# branch that arrives last among the top's tree and the near engines sets the
-# target, and the others get chains of buffers to meet it, in two passes so
-# that no chain overshoots. The top's flops are kept as early as the engines
-# allow, because the core to ring crossings of the test pins are bounded from
-# the mean clock arrival at the pins.
+# strip under its pin. The branch that arrives last sets the target, and the
+# others get chains of buffers to meet it, in two passes so that no chain
+# overshoots.
 # A far engine's clock crosses its near neighbour on M7 unbuffered and arrives
-# later still. It is left late rather than delaying everything else to it,
-# which put the top's flops at 550 ps in a trial.
+# last. Left late, the far engines clocked their 1,056 bus registers 45 to 66 ps
+# after the top's flops, which then needed that much more hold at the engines'
+# inputs and lost it in setup from the engines' outputs. With the engine's
+# shorter tree, levelling every branch to them keeps the top's flops near the
+# 450 ps of the earlier build.
 package require json
 set channel [open [file join [file dirname [info script]] bus_plan.json]]
 set plan [json::json2dict [read $channel]]
 close $channel
-set near_engines {}
-foreach slot [dict get $plan engines] {
-  if {[dict get $slot row] eq "near"} {
-    lappend near_engines [dict get $slot instance]
-  }
-}
 set strip_top 0
 foreach row [$block getRows] {
   set strip_top [expr {max($strip_top, [[$row getBBox] yMax])}]
@@ -158,14 +163,14 @@ set stage_delay 19.0
 # Delay the branches that arrive before the target
 # The first pass rounds down so that no chain overshoots, later ones round.
 proc balance_pass {clock pass} {
-  global engines near_engines stage_delay clock_branches
+  global engines stage_delay clock_branches
   estimate_parasitics -placement
   set branches [dict get $clock_branches $clock]
   set arrivals [dict create top [corner_average "top_mean $clock \$corner"]]
   foreach engine $engines {
     dict set arrivals $engine [corner_average "engine_arrival $engine $clock \$corner"]
   }
-  set target [tcl::mathfunc::max {*}[lmap branch [concat top $near_engines] {dict get $arrivals $branch}]]
+  set target [tcl::mathfunc::max {*}[dict values $arrivals]]
   dict for {branch arrival} $arrivals {
     set stages [expr {max(0.0, ($target - $arrival) / $stage_delay)}]
     set stages [expr {$pass == 1 ? int(floor($stages)) : int(round($stages))}]

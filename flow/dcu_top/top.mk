@@ -87,7 +87,7 @@ top-cts: $(TOP_DIR)/7_cts.odb
 top-route: $(TOP_DIR)/9_route.odb
 top-final: $(TOP_DIR)/final.gds
 
-$(TOP_DIR)/7_cts.odb: $(TOP_DIR)/6_detail_place.odb $(TOP_VIEWS)/dcu_engine_FF.lib flow/dcu_top/cts.tcl \
+$(TOP_DIR)/7_cts.odb: $(TOP_DIR)/6_detail_place.odb $(TOP_VIEWS)/dcu_engine_FF.lib flow/dcu_top/cts.tcl flow/scripts/clock_gates.tcl \
 		flow/dcu_top/bus_plan.json flow/scripts/load_corners.tcl
 	$(call top_backend,7_cts,flow/dcu_top/cts.tcl)
 
