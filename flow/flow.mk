@@ -108,9 +108,10 @@ engine_backend = @mkdir -p $(ENGINE_DIR)/logs $(ENGINE_DIR)/reports && \
 	$(BACKEND_ENV) $(TIMED) $(OPENROAD) -no_init -exit -threads $(BACKEND_THREADS) \
 	-log $(ENGINE_DIR)/logs/$(1).log flow/scripts/$(2).tcl
 
-.PHONY: engine-cts engine-route engine-final engine-views engine-signoff
+.PHONY: engine-cts engine-route engine-eco engine-final engine-views engine-signoff
 engine-cts: $(ENGINE_DIR)/7_cts.odb
 engine-route: $(ENGINE_DIR)/9_route.odb
+engine-eco: $(ENGINE_DIR)/9_eco.odb
 engine-final: $(ENGINE_DIR)/final.gds
 engine-views: $(ENGINE_VIEWS)/dcu_engine.lef $(ENGINE_VIEWS)/dcu_engine_TT.lib $(ENGINE_VIEWS)/dcu_engine_FF.lib
 
@@ -121,8 +122,18 @@ $(ENGINE_DIR)/7_cts.odb: $(ENGINE_DIR)/6_detail_place.odb flow/scripts/cts.tcl f
 $(ENGINE_DIR)/9_route.odb: $(ENGINE_DIR)/7_cts.odb flow/scripts/route.tcl
 	$(call engine_backend,9_route,route)
 
+# ECO on the routed engine
+# Repairs slew and hold on an extraction of the routed engine, with every port
+# held to the earlier of the two modes' times, and routes the changed nets
+# alone. The extraction runs in a session of its own.
+$(ENGINE_DIR)/9_route.spef: $(ENGINE_DIR)/9_route.odb flow/scripts/extract.tcl
+	$(call engine_backend,9_extract,extract)
+
+$(ENGINE_DIR)/9_eco.odb: $(ENGINE_DIR)/9_route.odb $(ENGINE_DIR)/9_route.spef flow/scripts/eco.tcl flow/dcu_engine/budgets.tcl
+	$(call engine_backend,9_eco,eco)
+
 # The finish stage writes the database, DEF, netlist and GDS together.
-$(ENGINE_DIR)/final.odb: $(ENGINE_DIR)/9_route.odb flow/scripts/finish.tcl
+$(ENGINE_DIR)/final.odb: $(ENGINE_DIR)/9_eco.odb flow/scripts/finish.tcl
 	$(call engine_backend,10_finish,finish)
 
 $(ENGINE_DIR)/final.gds: $(ENGINE_DIR)/final.odb ;

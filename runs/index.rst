@@ -217,6 +217,16 @@ measured there.
      - 0
      - 0
      - 3,982 um2 of cells, 56.6% utilization
+   * - :doc:`engine_eco_stage`
+     - engine
+     - post-route ECO as a stage on the closure build: hold, slew, routing of the changed nets, finish; sign-off's slack,
+       electrical and clocks checks (pass, three rows removed)
+     - +46.7
+     - 0
+     - +3.5 (shift SS), +4.2 (FF outputs)
+     - not reported (incremental)
+     - 0 router markers
+     - 6,135 um2 design area, 324 cells added
    * - :doc:`top_slew`
      - top
      - global routing stage with the corrected estimate, from the clean build's tree; stopped at its hold bar

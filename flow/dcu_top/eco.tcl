@@ -12,18 +12,9 @@ set reports $stage_dir/reports
 file mkdir $reports
 set stop_after [expr {[info exists ::env(ECO_STOP)] ? $::env(ECO_STOP) : "route"}]
 
-# Extract the routed wires
-# The rules carry no via resistance, so the cuts get the kit's values, as in
-# the finish stage and at sign-off.
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef $stage_dir/9_route.spef
-write_spef $spef
+# Read the extracted wires
 foreach corner $corners {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $stage_dir/9_route.spef
 }
 report_corners "routed"
 report_slew_misses "as routed" $reports/eco_slew_before.rpt

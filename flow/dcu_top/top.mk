@@ -56,8 +56,9 @@ $(TOP_DIR)/3_pins.odb: $(TOP_DIR)/3_scan_swap.odb flow/dcu_top/pins.tcl flow/dcu
 $(TOP_DIR)/4_global_place.odb: $(TOP_DIR)/3_pins.odb flow/dcu_top/place.tcl
 	$(call top_stage,4_global_place,flow/dcu_top/place.tcl,PLACE_STEP=global)
 
-$(TOP_DIR)/5_scan_stitch.odb: $(TOP_DIR)/4_global_place.odb flow/scripts/scan_stitch.tcl
-	$(call top_stage,5_scan_stitch,flow/scripts/scan_stitch.tcl)
+# The chains keep each group of flops that one clock gate copy will drive together.
+$(TOP_DIR)/5_scan_stitch.odb: $(TOP_DIR)/4_global_place.odb flow/scripts/scan_stitch.tcl flow/scripts/clock_gates.tcl
+	$(call top_stage,5_scan_stitch,flow/scripts/scan_stitch.tcl,SCAN_GATE_CLUSTER=40)
 
 $(TOP_DIR)/6_detail_place.odb: $(TOP_DIR)/5_scan_stitch.odb flow/dcu_top/place.tcl
 	$(call top_stage,6_detail_place,flow/dcu_top/place.tcl,PLACE_STEP=detail)
@@ -103,12 +104,14 @@ $(TOP_DIR)/8_global_route.odb: $(TOP_DIR)/7_cts.odb flow/dcu_top/route.tcl
 	$(call top_backend,8_global_route,flow/dcu_top/route.tcl,ROUTE_STEP=global \
 	  ROUTE_SETUP_LIMIT=$(TOP_ROUTE_SETUP_LIMIT) ROUTE_HOLD_LIMIT=$(TOP_ROUTE_HOLD_LIMIT))
 
-# Detailed routing of the top has three times the engine's wire and runs alone,
-# so it takes fourteen threads, and so do the clock tree and global routing
-# before it. The counts are fixed, since the results depend on them.
-TOP_ROUTE_THREADS ?= 14
-$(TOP_DIR)/7_cts.odb $(TOP_DIR)/8_global_route.odb $(TOP_DIR)/9_route.odb $(TOP_DIR)/9_eco.odb: \
-	BACKEND_THREADS = $(TOP_ROUTE_THREADS)
+# The clock tree and global routing run beside the engine's sign-off on eight
+# threads. Detailed routing of the top has three times the engine's wire and
+# runs alone, so it and the ECO take fourteen. The counts are fixed, since the
+# results depend on them.
+TOP_ROUTE_THREADS ?= 8
+TOP_DETAIL_THREADS ?= 14
+$(TOP_DIR)/7_cts.odb $(TOP_DIR)/8_global_route.odb: BACKEND_THREADS = $(TOP_ROUTE_THREADS)
+$(TOP_DIR)/9_route.odb $(TOP_DIR)/9_route.spef $(TOP_DIR)/9_eco.odb: BACKEND_THREADS = $(TOP_DETAIL_THREADS)
 $(TOP_DIR)/8_global_route.odb $(TOP_DIR)/9_eco.odb: flow/dcu_top/route_layers.tcl
 $(TOP_DIR)/9_route.odb: $(TOP_DIR)/8_global_route.odb flow/dcu_top/route.tcl
 	$(call top_backend,9_route,flow/dcu_top/route.tcl,ROUTE_STEP=detail)
@@ -121,7 +124,11 @@ $(TOP_DIR)/9_route.odb: $(TOP_DIR)/8_global_route.odb flow/dcu_top/route.tcl
 TOP_ECO_STOP ?= route
 .PHONY: top-eco
 top-eco: $(TOP_DIR)/9_eco.odb
-$(TOP_DIR)/9_eco.odb: $(TOP_DIR)/9_route.odb flow/dcu_top/eco.tcl
+# The extraction runs in a session of its own.
+$(TOP_DIR)/9_route.spef: $(TOP_DIR)/9_route.odb flow/dcu_top/extract.tcl
+	$(call top_backend,9_extract,flow/dcu_top/extract.tcl)
+
+$(TOP_DIR)/9_eco.odb: $(TOP_DIR)/9_route.odb $(TOP_DIR)/9_route.spef flow/dcu_top/eco.tcl
 	$(call top_backend,9_eco,flow/dcu_top/eco.tcl,ECO_STOP=$(TOP_ECO_STOP))
 
 # The finish stage writes the database, DEF, netlist, GDS and bus plan report

@@ -1,7 +1,7 @@
 # Engine finish
 
 source [file join [file dirname [info script]] load_corners.tcl]
-load_stage 9_route
+load_stage 9_eco
 drop_test_pin_setup
 
 set block [ord::get_db_block]

@@ -68,11 +68,45 @@ proc clock_gate {inst} {
 # tree, crosses leaves whose arrivals differ by tens of picoseconds and needs
 # hold buffers. Each gate's flops therefore stay together, in the order of
 # their mean place along the sweep, and keep the sweep's order among themselves.
+# Where the clock tree stage splits the gates over their flops (the top), a
+# gate's flops are first cut by location into the same groups as its copies
+# will drive. Whole gates made the top's chains sweep each skid six times, once
+# an entry, with 2.5 times the scan wire.
+set gate_cluster [expr {[info exists ::env(SCAN_GATE_CLUSTER)] ? $::env(SCAN_GATE_CLUSTER) : 0}]
+set gate_groups [dict create]
+if {$gate_cluster} {
+  source [file join [file dirname [info script]] clock_gates.tcl]
+  set gated [dict create]
+  foreach inst [dict keys $domain] {
+    set gate [clock_gate $inst]
+    if {$gate eq ""} continue
+    lassign [centre $inst] x y
+    dict lappend gated $gate [list $inst $x $y]
+  }
+  dict for {gate members} $gated {
+    set groups [split_sinks $members $gate_cluster]
+    foreach group $groups index [lsearch -all $groups *] {
+      foreach member $group {
+        dict set gate_groups [lindex $member 0] "$gate/$index"
+      }
+    }
+  }
+  puts "scan: flops of [dict size $gated] clock gates cut into groups of at most $gate_cluster"
+}
+
+proc gate_group {inst} {
+  global gate_groups
+  if {[dict exists $gate_groups $inst]} {
+    return [dict get $gate_groups $inst]
+  }
+  return [clock_gate $inst]
+}
+
 proc group_by_gate {chain} {
   set ranks [dict create]
   set rank 0
   foreach inst $chain {
-    dict lappend ranks [clock_gate $inst] [list $rank $inst]
+    dict lappend ranks [gate_group $inst] [list $rank $inst]
     incr rank
   }
   set groups {}
