@@ -361,7 +361,10 @@ the power (69.8 of each engine's 88.7 mW on the workload) and their Liberty powe
 Open misses
 -----------
 
-These misses are open in sign-off or in the project's own checks, and each stands as a row in ``signoff/pending``.
+These misses are open in sign-off or in the project's own checks, and each stands as a row in ``signoff/pending``. The
+figures are those of the last clean build (commit dafed39). The engine has since been built again with derived port
+budgets, a shorter tree, a denser grid over its FIFO files and a post-route ECO, and its sign-off no longer lists a miss,
+but the top has not yet been signed off on that engine.
 
 .. list-table::
    :header-rows: 1
@@ -369,10 +372,6 @@ These misses are open in sign-off or in the project's own checks, and each stand
    * - Level
      - Check
      - Miss
-   * - ``dcu_engine``
-     - Static drop
-     - 0.773% against 0.5% in sign-off's analysis, at the input FIFO's register files, 0.471% at the specified
-       register-file power
    * - ``dcu_top``
      - Setup, ``func`` at SS
      - -74.5 ps, 248 of 19,202 endpoints, from ``rsp0_tag[6]`` to ``u_rsp0/lookup_upper[11]``

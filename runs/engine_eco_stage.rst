@@ -147,11 +147,28 @@ Hold at the input beats in shift mode at SS is the thinnest figure, at 3.5 ps wh
 In the functional mode, paths between registers keep at least 13.5 ps of hold at SS and 16.1 ps at FF, more than the 4 to 6 ps that flat timing
 reads worse inside an engine. The port budgets carry their own 15 ps.
 
+Whole sign-off
+--------------
+
+The whole sign-off of the finished engine (``signoff run signoff/dcu_engine.toml -j 6 --record``, the command of ``make
+engine-signoff``) gave SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 705 s
+   PASS  drc          3 of 3 items passed, 818 s
+   PASS  gatesim      22 of 22 items passed, 839 s
+   figures: ... bench_latency_engine0=19 ... power_mw=68.849 period_ns=0.8888 setup_slack_ns=0.046716 hold_slack_ns=0.003495
+   SIGNOFF PASS dcu_engine: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The lock check was not applicable in that checkout, which has no lock folder beside it, and DRC covered sign-off's
+sample of the windows. Its figures are in ``runs/signoff.csv``. The database came from ``flow/scripts/eco.tcl`` as it
+stood before its last edit, which changed only a comment and the pin count in the message of FLW-92.
+
 What was not run
 ----------------
 
-The whole sign-off (``make engine-signoff``, with ``--record``) was started on the finished engine after the three rows
-were removed, and its verdict is not in this record. The views (``make engine-views``) were not written again, so
-``build/dcu_engine/views`` still holds the engine before the ECO. Flat timing and the top were not run on this engine, so hold
-inside the flat design is not measured. The stage clears one named pin's net before routing, which holds for this layout
-only. The top's ECO stage still extracts in the same session as its routing.
+The views (``make engine-views``) were not written again, so the top of :doc:`top_tree` was built on the engine before
+the ECO. Flat timing was not run on this engine, so hold inside the flat design is not measured. The stage clears one
+named pin's net before routing, which holds for this layout only. The handler that routes again after DRT-1231 has not
+yet run, and FLW-90 and FLW-91 have not been seen to fail on a bad input.

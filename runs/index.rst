@@ -263,3 +263,12 @@ measured there.
      - not run
      - not run
      - drop VDD 2.42%, VSS 2.24% at 325.4 mW
+   * - :doc:`top_tree`
+     - top
+     - first global route, before repair (closed engine's views, gates split, branches levelled)
+     - -248.7 (SS)
+     - -27,656.8
+     - -43.5 (FF)
+     - 0
+     - not run
+     - 1,006 hold cells at the tree, 196 clock gate copies

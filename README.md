@@ -24,26 +24,38 @@ The figures below name the run that made them.
 
 The engine's closure pass is on main: port budgets derived from the routed top, hold and setup margins, clock gates
 split over their sinks, scan chains ordered by clock gate and a denser strap grid over the FIFO's register files
-([engine_closure](runs/engine_closure.rst): setup +44.9 ps, drop 0.423%; hold misses of up to 3.0 ps and 13 pins 3 ps over
-the slew limit at FF, listed). The top has not yet been built on that engine. The branch `top-routing` holds back-end work
-on the top that has not been through CI or a whole top run (slew estimate, the post-route ECO as a stage, bus-plan
-keep-outs, bump pads), with its records in `runs/`.
+([engine_closure](runs/engine_closure.rst)), and a post-route ECO stage that repairs hold against both modes' port
+budgets and slew on the extracted wires ([engine_eco_stage](runs/engine_eco_stage.rst): setup +46.7 ps, output hold
++4.2 ps at FF, shift hold +3.5 ps at SS, no slew pin over). The engine's whole sign-off on that build gives SIGNOFF PASS, with an empty list of engine rows in
+`signoff/pending`.
+
+The top was built again on that engine to global routing ([top_tree](runs/top_tree.rst)). Its large clock gates are split
+over their flops as the engine's are, every clock branch is levelled to the far engines, and the scan chains keep
+together the flops of one gate copy, so the tree's hold repair inserts 1,006 cells where the clean build's needed 6,838.
+The top has not yet been routed in detail on these changes, and its global route still misses setup before repair
+(-248.7 ps at SS on the distributor's bus registers). The top's routing work (slew estimate corrected per layer, the
+post-route ECO as a stage with its extraction in a session of its own, the bus plan corrected to the routed layers, bump
+pads as source points and a denser M8/M9 mesh) is merged and has not yet run past global routing.
+
+From the stage times of these runs, `make signoff` from a clean checkout now needs about seven to eight hours: the
+engine's detailed route took 1 h 42 min and its ECO 73 min on six threads, and the top's global-route stage routes three
+times at over 30 minutes each before a detailed route of about two hours.
 
 ## Targets and measured results
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
 | Setup, engine (placed, ideal clocks) | WNS at least -44 ps at placement | +122.2 ps | [engine_place](runs/engine_place.rst) |
-| Setup, engine (routed, sign-off, func SS) | 0 ps | +44.9 ps | [engine_closure](runs/engine_closure.rst) |
-| Hold, engine (routed, sign-off, FF and shift) | 0 ps | -2.1 ps at 8 egress outputs (FF), -3.0 ps at the input beats in shift mode (listed) | [engine_closure](runs/engine_closure.rst) |
+| Setup, engine (routed, sign-off, func SS) | 0 ps | +46.7 ps | [engine_eco_stage](runs/engine_eco_stage.rst) |
+| Hold, engine (routed, sign-off, FF and shift) | 0 ps | +4.2 ps at the egress outputs (FF), +3.5 ps at the input beats in shift mode (SS), +13.5 ps between registers | [engine_eco_stage](runs/engine_eco_stage.rst) |
 | Setup, top (routed, sign-off, func SS) | 0 ps | -74.5 ps, 248 endpoints (listed) | [release_signoff](runs/release_signoff.rst) |
 | Hold, top (routed, sign-off, FF) | 0 ps | -4.9 ps, 17 endpoints (listed) | [release_signoff](runs/release_signoff.rst) |
 | Hold and setup, flat (routed, SS and FF) | 0 ps | clean build: setup -74.5 ps, hold -4.9 ps (-2.8 ps inside two engines); every port group within its new budget by 15.6 ps, which that engine misses (listed) | [engine_closure](runs/engine_closure.rst) |
-| Slew | 0.32 ns | engine 13 pins over at FF, worst 0.323 ns; top 476 pins over at SS, worst 0.539 ns (listed) | [engine_closure](runs/engine_closure.rst), [release_signoff](runs/release_signoff.rst) |
+| Slew | 0.32 ns | engine no pin over, worst 0.286 ns; top 476 pins over at SS, worst 0.539 ns (listed) | [engine_eco_stage](runs/engine_eco_stage.rst), [release_signoff](runs/release_signoff.rst) |
 | SLVT share | at most 28% of cells | engine 17.3%, top 14.4% (both routed) | [engine_closure](runs/engine_closure.rst), [release_signoff](runs/release_signoff.rst) |
 | Engine utilization | 52% at its floorplan | 52.0% | [release_signoff](runs/release_signoff.rst) |
 | Channels between engines | at most 12 um | 2.136 um (columns), 4.320 um (rows) | [release_signoff](runs/release_signoff.rst) |
-| Static IR drop, engine | 0.5% | 0.423% in sign-off's analysis and at the specified SRAM power (estimate) | [engine_closure](runs/engine_closure.rst) |
+| Static IR drop, engine | 0.5% | 0.423% in sign-off's analysis and at the specified SRAM power (estimate), passes again after the ECO | [engine_closure](runs/engine_closure.rst), [engine_eco_stage](runs/engine_eco_stage.rst) |
 | Static IR drop, top grid | 2.5% | 3.97% in sign-off's analysis (listed); 1.72% at the specified SRAM power (estimate) | [release_signoff](runs/release_signoff.rst) |
 | DRC, LVS | no error | pass at both levels; DRC on sign-off's sample of 36 of 117 windows (engine) and 126 of 627 (top), LVS traced to the pins | [release_signoff](runs/release_signoff.rst) |
 | Bus plan against the routed top | match | stations, repeaters, feedthroughs match; 11 buses' layers do not (listed) | [release_signoff](runs/release_signoff.rst) |
@@ -55,7 +67,7 @@ keep-outs, bump pads), with its records in `runs/`.
 | Mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 17 of 20 (survivors 3, 91, 100, 108); engine 27 of 30, 17 of 20 (survivors 1, 4, 23; 91, 97, 103), at the current RTL | [bench_rtl](runs/bench_rtl.rst) |
 | Scan shift | every chain of both levels | pass, both levels routed | [release_signoff](runs/release_signoff.rst) |
 | Four-state reset | no unknown control output | pass, RTL and routed netlists | [release_signoff](runs/release_signoff.rst) |
-| Sign-off | SIGNOFF PASS at every level | engine SIGNOFF FAIL (hold and slew, now listed, and the drop's row, now removed), top SIGNOFF OPEN (misses in `signoff/pending`) | [engine_closure](runs/engine_closure.rst), [release_signoff](runs/release_signoff.rst) |
+| Sign-off | SIGNOFF PASS at every level | engine SIGNOFF PASS (built stage by stage, not from a clean checkout); top SIGNOFF OPEN on the clean build (misses in `signoff/pending`) | [engine_eco_stage](runs/engine_eco_stage.rst), [release_signoff](runs/release_signoff.rst) |
 
 Figures that include the SRAMs rest on their typical-only views and are estimates. The die is 182.304 x 328.320 um
 (59,854 um2), with engines of 88.992 x 127.980 um.
@@ -79,8 +91,8 @@ The project needs these installed tools, and copies none of their files:
 `make check` is the test that CI runs (`.ci/run`). It runs the reference model's self-check, the testbench and the lock on both levels, coverage and
 mutants, the engine's flow through detailed placement with its checks (unconstrained endpoints, constraints that
 match nothing, illegal macros, open supply pins, and the floorplan and scan targets), the top's synthesis, the engine's views
-and the early sign-off of both levels. It took 30 min 6 s on a clean checkout with an empty HOME (commit 799e4df), while routing runs shared the machine, and
-20 min 52 s at commit 295c580 with nothing else running.
+and the early sign-off of both levels. It took 15 min 10 s on a clean checkout with an empty HOME (commit e050cfc), while a global route and a sign-off run
+shared the machine.
 
 ## Make targets
 
@@ -93,7 +105,8 @@ and the early sign-off of both levels. It took 30 min 6 s on a clean checkout wi
 | `make model` | The Murphi models (outside CI) |
 | `make synth` | ORFS synthesis of both levels |
 | `make place` | Both levels through detailed placement |
-| `make engine-final` | The engine through clock tree, routing, fill and GDS |
+| `make engine-eco` | Repair of the routed engine on its extracted wires, and routing of the changed nets; the finish stage reads its database |
+| `make engine-final` | The engine through clock tree, routing, the post-route ECO, fill and GDS |
 | `make engine-views` | The engine's LEF abstract, Liberty for each corner, netlist and SDC |
 | `make engine-signoff` | The whole `signoff` run of the routed engine |
 | `make top-final` | The top through clock tree, routing, the post-route ECO, fill and GDS |
