@@ -112,10 +112,34 @@ register stands under the engine's pins.
 The first global route needed 28 congestion iterations with whole gates and 33 with the split ones, where
 :doc:`top_band` needed 13, and both reached no overflow (36.5% of M2 to M7 in use, M3 at 46.4% and M5 at 42.3%). The routing resources on M2 to M6 are 2.6% below those of the clean build's top; the cause was not found.
 
+Repair at global route
+----------------------
+
+The stage's slew repair, with the corrected estimate and its 20% margin, inserted 453 buffers in 301 nets. The design
+was legalized and routed again, and this second global route needed all 50 of its congestion iterations to reach no
+overflow (36.8% of M2 to M7 in use). Timing on it was far worse than before the repair:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 363 slew violations.
+   [INFO RSZ-0038] Inserted 453 buffers in 301 nets.
+   timing: after repair_design      SS setup WNS  -403.2 ps TNS  -78561.6 ps, hold WNS   -59.2 ps TNS  -1008.8 ps
+   timing: after repair_design      FF setup WNS   -28.2 ps TNS     -36.5 ps, hold WNS   -65.9 ps TNS  -2175.9 ps
+   [INFO RSZ-0094] Found 1301 endpoints with setup violations.
+
+Setup repair then brought the worst register path to -36.7 ps (``u_scoreboard/valid[75]``) within 475 iterations, and
+was still working when this record was written, with the enable of a clock gate copy (``clock_gate_copy_62/ENA``, -83.3
+ps) now the worst. The enables of the split gates reach every copy of their gate, up to 8 of them, so their wires are
+longer than the single gate's.
+
+So the top at global route is limited by congestion: each route takes 30 to 50 congestion iterations, and the detours
+that the second one takes after slew repair cost more than the repair gained. The next step is to find where the demand
+sits (congestion map of the first route, the scan wire in the skids, the band's pin density) before routing in detail.
+
 What was not run
 ----------------
 
-The global-route stage's repair and its judgement had not ended when this record was written, so the stage's setup and
-hold after repair are not known, and the top was not routed in detail, extracted or signed off on this tree. The views
+The global-route stage's setup repair, hold repair, third route and judgement had not ended when this record was
+written, so the stage's figures after repair are not known, and the top was not routed in detail, extracted or signed off on this tree. The views
 used here are the engine's before its ECO (:doc:`engine_eco_stage`). The chain order's effect on the congestion was not
 measured apart from the other changes.

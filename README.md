@@ -32,8 +32,9 @@ budgets and slew on the extracted wires ([engine_eco_stage](runs/engine_eco_stag
 The top was built again on that engine to global routing ([top_tree](runs/top_tree.rst)). Its large clock gates are split
 over their flops as the engine's are, every clock branch is levelled to the far engines, and the scan chains keep
 together the flops of one gate copy, so the tree's hold repair inserts 1,006 cells where the clean build's needed 6,838.
-The top has not yet been routed in detail on these changes, and its global route still misses setup before repair
-(-248.7 ps at SS on the distributor's bus registers). The top's routing work (slew estimate corrected per layer, the
+The top has not yet been routed in detail on these changes. Its global route misses setup by 248.7 ps at SS before
+repair, on the distributor's bus registers, and after slew repair the second route needed all 50 congestion iterations
+and read -403.2 ps, so the top at global route is limited by congestion. The top's routing work (slew estimate corrected per layer, the
 post-route ECO as a stage with its extraction in a session of its own, the bus plan corrected to the routed layers, bump
 pads as source points and a denser M8/M9 mesh) is merged and has not yet run past global routing.
 
