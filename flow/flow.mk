@@ -98,8 +98,12 @@ flow-faults: $(ENGINE_DIR)/6_detail_place.odb
 flow-check: engine-timing engine-check flow-faults engine-early
 
 # Engine back end
-# These stages time the slow and fast corners together, on six threads.
+# These stages time the slow and fast corners together, on six threads, so that
+# the engine's sign-off can run beside the top's build. Detailed routing and
+# the ECO run alone (the top's synthesis takes minutes) and take fourteen. The
+# counts are fixed, since the routed result depends on them.
 BACKEND_THREADS = 6
+ENGINE_DETAIL_THREADS ?= 14
 ENGINE_VIEWS = $(ENGINE_DIR)/views
 ENGINE_SIGNOFF = build/signoff/dcu_engine
 BACKEND_ENV = DESIGN=dcu_engine STAGE_DIR=$(ENGINE_DIR) SDC_FILE=flow/dcu_engine/func.sdc FLOW_HOME=$(FLOW_HOME) \
@@ -121,6 +125,8 @@ $(ENGINE_DIR)/7_cts.odb: $(ENGINE_DIR)/6_detail_place.odb flow/scripts/cts.tcl f
 # Global routing saves 8_global_route.odb on the way.
 $(ENGINE_DIR)/9_route.odb: $(ENGINE_DIR)/7_cts.odb flow/scripts/route.tcl
 	$(call engine_backend,9_route,route)
+
+$(ENGINE_DIR)/9_route.odb $(ENGINE_DIR)/9_route.spef $(ENGINE_DIR)/9_eco.odb: BACKEND_THREADS = $(ENGINE_DETAIL_THREADS)
 
 # ECO on the routed engine
 # Repairs slew and hold on an extraction of the routed engine, with every port
