@@ -126,7 +126,7 @@ $(ENGINE_DIR)/7_cts.odb: $(ENGINE_DIR)/6_detail_place.odb flow/scripts/cts.tcl f
 $(ENGINE_DIR)/9_route.odb: $(ENGINE_DIR)/7_cts.odb flow/scripts/route.tcl
 	$(call engine_backend,9_route,route)
 
-$(ENGINE_DIR)/9_route.odb $(ENGINE_DIR)/9_route.spef $(ENGINE_DIR)/9_eco.odb: BACKEND_THREADS = $(ENGINE_DETAIL_THREADS)
+$(ENGINE_DIR)/9_route.odb $(ENGINE_DIR)/9_route.spef $(ENGINE_DIR)/9_eco_placed.odb $(ENGINE_DIR)/9_eco.odb: BACKEND_THREADS = $(ENGINE_DETAIL_THREADS)
 
 # ECO on the routed engine
 # Repairs slew and hold on an extraction of the routed engine, with every port
@@ -135,8 +135,11 @@ $(ENGINE_DIR)/9_route.odb $(ENGINE_DIR)/9_route.spef $(ENGINE_DIR)/9_eco.odb: BA
 $(ENGINE_DIR)/9_route.spef: $(ENGINE_DIR)/9_route.odb flow/scripts/extract.tcl
 	$(call engine_backend,9_extract,extract)
 
-$(ENGINE_DIR)/9_eco.odb: $(ENGINE_DIR)/9_route.odb $(ENGINE_DIR)/9_route.spef flow/scripts/eco.tcl flow/dcu_engine/budgets.tcl
+$(ENGINE_DIR)/9_eco_placed.odb: $(ENGINE_DIR)/9_route.odb $(ENGINE_DIR)/9_route.spef flow/scripts/eco.tcl flow/dcu_engine/budgets.tcl
 	$(call engine_backend,9_eco,eco)
+
+$(ENGINE_DIR)/9_eco.odb: $(ENGINE_DIR)/9_eco_placed.odb flow/scripts/eco_route.tcl
+	@bash flow/scripts/eco_route.sh $(ENGINE_DIR) $(BACKEND_THREADS) M2-M6 M4-M6 $(BACKEND_ENV)
 
 # The finish stage writes the database, DEF, netlist and GDS together.
 $(ENGINE_DIR)/final.odb: $(ENGINE_DIR)/9_eco.odb flow/scripts/finish.tcl

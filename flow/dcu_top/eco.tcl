@@ -10,7 +10,6 @@ drop_test_pin_setup
 set block [ord::get_db_block]
 set reports $stage_dir/reports
 file mkdir $reports
-set stop_after [expr {[info exists ::env(ECO_STOP)] ? $::env(ECO_STOP) : "route"}]
 
 # Read the extracted wires
 foreach corner $corners {
@@ -138,64 +137,13 @@ dict for {name items} $pins_after {
   incr changed
 }
 puts "eco: $changed nets changed"
-if {$stop_after eq "place"} {
-  save_stage 9_eco_placed
-  exit
-}
 
-# Route the changed nets
-# Left to clear every overflow, the incremental global route of the clean
-# build's ECO spent over an hour in maze routing, so it gets five congestion
-# iterations and leaves any overflow to the detailed router.
+# Route the changed nets globally
+# Detailed routing runs in a session of its own (eco_route.tcl), so that an
+# attempt stopped by the router can start again from this database. Left to
+# clear every overflow, the incremental global route of the clean build's ECO
+# spent over an hour in maze routing, so it gets five congestion iterations and
+# leaves any overflow to the detailed router.
 global_route_engines_as_pads -end_incremental -congestion_iterations 5 -allow_congestion
-set_routing_layers -signal M2-M7 -clock M4-M7
-set drc_report $reports/eco_drc.rpt
-
-# Route in detail
-# The router can stop on a pin without an access point (DRT-1231) on a net that
-# the ECO left alone, as it did once in the engine's ECO. That net's wire is
-# destroyed and the route run again, twice at most. The router's output is kept
-# to find the pin, since the log file lags behind.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $drc_report -output_maze $stage_dir/logs/eco_maze.log -droute_end_iter 64 -verbose 1
-  } message]
-  set output [utl::teeStringEnd]
-  if {!$failed} break
-  if {$attempt > 2 || ![string match *DRT-1231* $message]} {
-    error $message
-  }
-  set pins [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $output]
-  set cleared 0
-  foreach {- pin} $pins {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    set wire [[$iterm getNet] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr cleared
-    }
-  }
-  if {!$cleared} {
-    utl::error FLW 92 "detailed routing stopped on DRT-1231 and no wire was left to clear at [expr {[llength $pins] / 2}] pins"
-  }
-  puts "route: $cleared wires cleared after DRT-1231, attempt [expr {$attempt + 1}]"
-}
-
-# Count what the router left
-set markers 0
-if {[file exists $drc_report]} {
-  set channel [open $drc_report]
-  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
-}
-set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
-puts "route: $markers DRC markers, $antennas antenna violations after the ECO"
-if {$markers} {
-  utl::error FLW 90 "the ECO route left $markers DRC markers, see $drc_report"
-}
-if {![design_is_routed]} {
-  utl::error FLW 91 "some nets are left unrouted after the ECO"
-}
-save_stage 9_eco
+write_guides $stage_dir/9_eco.guide
+save_stage 9_eco_placed

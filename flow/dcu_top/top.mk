@@ -111,25 +111,27 @@ $(TOP_DIR)/8_global_route.odb: $(TOP_DIR)/7_cts.odb flow/dcu_top/route.tcl
 TOP_ROUTE_THREADS ?= 8
 TOP_DETAIL_THREADS ?= 14
 $(TOP_DIR)/7_cts.odb $(TOP_DIR)/8_global_route.odb: BACKEND_THREADS = $(TOP_ROUTE_THREADS)
-$(TOP_DIR)/9_route.odb $(TOP_DIR)/9_route.spef $(TOP_DIR)/9_eco.odb: BACKEND_THREADS = $(TOP_DETAIL_THREADS)
-$(TOP_DIR)/8_global_route.odb $(TOP_DIR)/9_eco.odb: flow/dcu_top/route_layers.tcl
+$(TOP_DIR)/9_route.odb $(TOP_DIR)/9_route.spef $(TOP_DIR)/9_eco_placed.odb $(TOP_DIR)/9_eco.odb: BACKEND_THREADS = $(TOP_DETAIL_THREADS)
+$(TOP_DIR)/8_global_route.odb $(TOP_DIR)/9_eco_placed.odb: flow/dcu_top/route_layers.tcl
 $(TOP_DIR)/9_route.odb: $(TOP_DIR)/8_global_route.odb flow/dcu_top/route.tcl
 	$(call top_backend,9_route,flow/dcu_top/route.tcl,ROUTE_STEP=detail)
 
 # ECO on the routed top
 # Repairs slew, setup and hold on the stage's own extraction, moves far clock
 # sinks to nearer leaves and routes the changed nets alone. The finish stage
-# reads its database. TOP_ECO_STOP=place stops after legalization and writes
-# 9_eco_placed.odb instead, for a trial.
-TOP_ECO_STOP ?= route
-.PHONY: top-eco
+# reads its database. make top-eco-placed stops after legalization, for a trial.
+.PHONY: top-eco top-eco-placed
 top-eco: $(TOP_DIR)/9_eco.odb
+top-eco-placed: $(TOP_DIR)/9_eco_placed.odb
 # The extraction runs in a session of its own.
 $(TOP_DIR)/9_route.spef: $(TOP_DIR)/9_route.odb flow/dcu_top/extract.tcl
 	$(call top_backend,9_extract,flow/dcu_top/extract.tcl)
 
-$(TOP_DIR)/9_eco.odb: $(TOP_DIR)/9_route.odb $(TOP_DIR)/9_route.spef flow/dcu_top/eco.tcl
-	$(call top_backend,9_eco,flow/dcu_top/eco.tcl,ECO_STOP=$(TOP_ECO_STOP))
+$(TOP_DIR)/9_eco_placed.odb: $(TOP_DIR)/9_route.odb $(TOP_DIR)/9_route.spef flow/dcu_top/eco.tcl
+	$(call top_backend,9_eco,flow/dcu_top/eco.tcl)
+
+$(TOP_DIR)/9_eco.odb: $(TOP_DIR)/9_eco_placed.odb flow/scripts/eco_route.tcl
+	@bash flow/scripts/eco_route.sh $(TOP_DIR) $(BACKEND_THREADS) M2-M7 M4-M7 $(TOP_BACKEND_ENV)
 
 # The finish stage writes the database, DEF, netlist, GDS and bus plan report
 # together. The engine's GDS is merged once the engine flow has written it.

@@ -1,0 +1,31 @@
+#!/usr/bin/env bash
+# ECO detailed route attempts
+# Usage: eco_route.sh STAGE_DIR THREADS SIGNAL_LAYERS CLOCK_LAYERS [NAME=VALUE ...]
+
+set -uo pipefail
+stage_dir=$1
+threads=$2
+signal_layers=$3
+clock_layers=$4
+shift 4
+
+# Start with no pin cleared
+mkdir -p "$stage_dir/logs" "$stage_dir/reports"
+rm -f "$stage_dir/reports/eco_blocked_pins.txt"
+
+# Route, and on a pin without access start again with its wire cleared
+for attempt in 1 2 3; do
+  echo "eco route: attempt $attempt"
+  log=$stage_dir/logs/9_eco_route_$attempt.log
+  env "$@" ECO_SIGNAL_LAYERS="$signal_layers" ECO_CLOCK_LAYERS="$clock_layers" \
+    /usr/bin/time -f '%C: %e s, %M kB' openroad -no_init -exit -threads "$threads" -log "$log" \
+    flow/scripts/eco_route.tcl
+  result=$?
+  [ $result -eq 0 ] && exit 0
+  if [ $result -ne 3 ]; then
+    echo "eco route: attempt $attempt failed, see $log"
+    exit 1
+  fi
+done
+echo "eco route: three attempts stopped on DRT-1231, see $stage_dir/reports/eco_blocked_pins.txt"
+exit 1
