@@ -290,3 +290,12 @@ measured there.
      - 0
      - 0 markers, 0 antenna violations
      - 3 h 12 min on 14 threads
+   * - :doc:`engine_rebuild`
+     - engine, top
+     - engine to whole sign-off (SIGNOFF PASS) on fourteen routing threads; top to global routing
+     - engine +42.3 (sign-off); top +10.0 after repair at global route
+     - 0.0
+     - engine +4.4 (sign-off); top +6.3 at FF after repair
+     - 0 at global route
+     - engine 0 (ECO route clean on its second attempt)
+     - engine 11,389 um2 of die

@@ -39,18 +39,22 @@ tenth of M2 to M6 held back instead of a quarter the strip's crossbar nets are n
 routes in 8 iterations and ends, after repair, at +3.3 ps of setup at SS and +5.3 ps of hold at FF with no slew pin
 over, in six minutes (it stopped at -267.1 ps before). Its detailed route on that database ended with 0 DRC markers and 0 antenna violations after eight passes (3 h 12 min on fourteen threads); it has not yet been extracted, repaired by the ECO stage or signed off.
 
-The top's post-route ECO stage (extraction in a session of its own, repair on the extracted wires, changed nets routed
-again) has not yet run end to end on the top; `make signoff` from a clean checkout has not been run on these changes,
-and needs an estimated six to seven hours: the engine's detailed route took 1 h 42 min and its ECO 73 min on six
-threads, and the top's detailed route 3 h 12 min on fourteen.
+The engine was then built again from the committed files on an empty build folder, with detailed routing and the ECO
+on fourteen threads ([engine_rebuild](runs/engine_rebuild.rst)): about 1 h 10 min from synthesis to views, where six
+threads took about three hours, and its whole sign-off gives SIGNOFF PASS (setup +42.3 ps, hold +4.4 ps, drop 0.42%).
+The ECO's detailed route now runs in a session of its own, so that a route stopped by a pin without access (DRT-1231)
+starts again from the saved database. The top was built on these views to global routing (+10.0 ps of setup at SS and
++6.3 ps of hold at FF after repair, no slew pin over). Its detailed route, ECO, finish and sign-off were not run on
+this build, and `make signoff` from a clean checkout has not been run on these changes. It needs an estimated five to
+six hours, most of them the top's detailed route (3 h 12 min on fourteen threads).
 
 ## Targets and measured results
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
 | Setup, engine (placed, ideal clocks) | WNS at least -44 ps at placement | +122.2 ps | [engine_place](runs/engine_place.rst) |
-| Setup, engine (routed, sign-off, func SS) | 0 ps | +46.7 ps | [engine_eco_stage](runs/engine_eco_stage.rst) |
-| Hold, engine (routed, sign-off, FF and shift) | 0 ps | +4.2 ps at the egress outputs (FF), +3.5 ps at the input beats in shift mode (SS), +13.5 ps between registers | [engine_eco_stage](runs/engine_eco_stage.rst) |
+| Setup, engine (routed, sign-off, func SS) | 0 ps | +42.3 ps (commit 2a9e7a8) | [engine_rebuild](runs/engine_rebuild.rst) |
+| Hold, engine (routed, sign-off, FF and shift) | 0 ps | +4.4 ps, worst of both modes and corners (commit 2a9e7a8) | [engine_rebuild](runs/engine_rebuild.rst) |
 | Setup, top (routed, sign-off, func SS) | 0 ps | -74.5 ps, 248 endpoints (listed) | [release_signoff](runs/release_signoff.rst) |
 | Hold, top (routed, sign-off, FF) | 0 ps | -4.9 ps, 17 endpoints (listed) | [release_signoff](runs/release_signoff.rst) |
 | Hold and setup, flat (routed, SS and FF) | 0 ps | clean build: setup -74.5 ps, hold -4.9 ps (-2.8 ps inside two engines); every port group within its new budget by 15.6 ps, which that engine misses (listed) | [engine_closure](runs/engine_closure.rst) |
@@ -70,7 +74,7 @@ threads, and the top's detailed route 3 h 12 min on fourteen.
 | Mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 17 of 20 (survivors 3, 91, 100, 108); engine 27 of 30, 17 of 20 (survivors 1, 4, 23; 91, 97, 103), at the current RTL | [bench_rtl](runs/bench_rtl.rst) |
 | Scan shift | every chain of both levels | pass, both levels routed | [release_signoff](runs/release_signoff.rst) |
 | Four-state reset | no unknown control output | pass, RTL and routed netlists | [release_signoff](runs/release_signoff.rst) |
-| Sign-off | SIGNOFF PASS at every level | engine SIGNOFF PASS (built stage by stage, not from a clean checkout); top SIGNOFF OPEN on the clean build (misses in `signoff/pending`) | [engine_eco_stage](runs/engine_eco_stage.rst), [release_signoff](runs/release_signoff.rst) |
+| Sign-off | SIGNOFF PASS at every level | engine SIGNOFF PASS (rebuilt from the committed files at 2a9e7a8 on an empty build folder, not by `make signoff`; [engine_rebuild](runs/engine_rebuild.rst)); top SIGNOFF OPEN on the clean build (misses in `signoff/pending`) | [engine_eco_stage](runs/engine_eco_stage.rst), [release_signoff](runs/release_signoff.rst) |
 
 Figures that include the SRAMs rest on their typical-only views and are estimates. The die is 182.304 x 328.320 um
 (59,854 um2), with engines of 88.992 x 127.980 um.
@@ -114,6 +118,7 @@ shared the machine.
 | `make engine-signoff` | The whole `signoff` run of the routed engine |
 | `make top-final` | The top through clock tree, routing, the post-route ECO, fill and GDS |
 | `make top-eco` | Repair of the routed top on its extracted wires, and routing of the changed nets; the finish stage reads its database |
+| `make top-eco-placed` | The top's ECO to legalization and the global route of the changed nets, for a trial |
 | `make top-signoff` | The whole `signoff` run of the routed top |
 | `make signoff` | Every level to GDS, `signoff` on each, then the own checks (`scripts/signoff_all.sh`, hours) |
 | `make own-checks` | The four-state reset check, the SLVT share and the scan shift simulation of both levels |
