@@ -509,3 +509,89 @@ The engine's mutants were run afterwards on the same tree (``signoff run signoff
 record above had 19 of 20. Besides 103, two decoder mutants now survive: 91 (``line_have_second`` set to 1 where it is
 set) and 97 (``line_fetched`` stuck at 1). Whether the cases that the reworked ``mix`` and ``frame_window`` replaced
 caught these two was not checked. Neither was studied further, and both stand as weaknesses of the bench.
+
+Survivors after the skid fix
+----------------------------
+
+Both configurations were run with ``--only design,bench,mutants``, the engine's with ``-j 4`` and the top's with
+``-j 2`` because the machine's load was above 10. The engine keeps the six survivors of the record above (1, 4, 23, 91,
+97 and 103) and the top its four (3, 91, 100 and 108). Each of them was read against the RTL, and none of them changes a
+port under any sequence that the interface allows, so the design's bench is unchanged and still has eleven runs.
+
+Three survivors sit in the decoder: engine 91 and 97, and top 100 in engine 2's copy. Each of them differs from the
+design only in a cycle after a two-beat line has started and before its second beat is at the FIFO head.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Effect of a gap between the two beats
+   * - Engine 97, ``line_fetched`` held at 1 in a cycle with neither a start nor a second beat
+     - The decoder forgets that a second beat is due. A raw line's second beat is started as a line of its own, and a
+       compressed line waits without end for a beat that it no longer fetches.
+   * - Engine 91, ``line_have_second`` set in every cycle without a start
+     - A compressed two-beat line issues its first group from the register of an earlier line's second beat, and its own
+       second beat is never loaded into that register.
+   * - Top 100, the raw flag inverted in ``group_needs_second``
+     - A compressed line's first group issues without its second beat, and a raw line's first group waits for it.
+
+Since DR-18 was fixed, no such gap reaches the decoder. The skid passes a first beat on only once the entry behind it is
+in, and the distributor keeps the line whole, so its two beats leave the staging queue on consecutive cycles. Only a
+lack of FIFO credits can part them, and the FIFO then holds at least 61 beats ahead of the first, each of which returns
+its credit two cycles after its pop, so the second beat is written long before the first reaches the head. The FIFO's
+read-ahead moves one entry a cycle, so beats written on consecutive cycles reach the decoder on consecutive cycles.
+Before the fix, a two-beat line whose second beat came late could reach the decoder with such a gap. You would now see
+these mutants only at the engine's own pins, with ``in_valid`` low between the two beats of a line, which the top never
+drives.
+
+A copy of the RTL and bench outside the repository bound a monitor to every decoder and ran the eleven runs. The four
+engines started 5,806 two-beat lines (16,154 lines in all), and in no cycle was the FIFO head empty while a second beat
+was due. The monitor also found the bit of 91 left clear through a core reset with no line pending (56 cycles in
+``core_reset``), where nothing uses it before the next start loads it.
+
+Top 3 is ``look_busy`` of port 1 stuck at 1 in the skid's demand. Port 1 then counts an empty lookup register as busy
+and lowers ``rsp_ready`` one beat early after an idle cycle on its pins, so it buffers five beats there instead of six.
+A test of the count needs the block to pass none of the port's beats on for as long as the port takes to fill across an
+idle cycle, at least seven cycles. The head of a skid waits only for its engine's staging entry, which leaves once a
+credit returns, and the distributor serves the two ports in turn. The longest wait found in the runs and sequences of
+the record above was 5 cycles, apart from a first beat that waits for its own second beat while the port takes no other
+beat. Outside such a window only the edge at which ``rsp_ready`` falls moves, and the interface says only that a port is
+held low for a few cycles at a time. The ``mix`` case still checks that a port takes at least six beats before
+``rsp_ready`` stays low.
+
+The other survivors are those of "Survivors without a port test", whose RTL has not changed since. Top 108 is the change
+listed there as top 107 (engine 1's core-side write data copied in every core cycle but the take), now drawn under
+another number. Their reasons stand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Before
+     - After
+   * - Engine, caught over all modules
+     - 27 of 30 (survivors 1, 4 and 23)
+     - 27 of 30 (survivors 1, 4 and 23)
+   * - Engine, caught in control logic
+     - 17 of 20 (survivors 91, 97 and 103)
+     - 17 of 20 (survivors 91, 97 and 103)
+   * - Top, caught over all modules
+     - 29 of 30 (survivor 3), 28 by the design's bench alone
+     - 29 of 30 (survivor 3), 28 by the design's bench alone
+   * - Top, caught in control logic
+     - 17 of 20 (survivors 91, 100 and 108)
+     - 17 of 20 (survivors 91, 100 and 108)
+   * - Wall time of design, bench and mutants
+     - engine 136 s (``-j 4``), top 606 s (``-j 2``)
+     - engine 203 s, top 515 s (both ``-j 2``)
+   * - Simulation of the eleven runs (``rtl_simulation_s``)
+     - engine 4.0 s, top 4.8 s
+     - engine 4.2 s, top 4.4 s
+   * - Top, coverage of lines and branches
+     - 100% of 739 and 288
+     - 100% of 739 and 288
+
+The after column of the mutant rows is a second run of the same commands on the same tree, at ``-j 2`` for both.
+Coverage was run once, with ``--only design,bench,coverage``, and its before column is the record above. No survivor was
+planted by hand in a copy of the RTL, since no test was added, and the mutant check's own runs show that all eleven runs
+pass with each of them. Lock, gate-level simulation and the engine's coverage were not run.
