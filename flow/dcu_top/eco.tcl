@@ -103,6 +103,51 @@ global_route_engines_as_pads -start_incremental
 # Changed nets are estimated from placement until they are routed again, so
 # slew is repaired with a 10% margin.
 repair_design -slew_margin 10 -verbose
+
+# Size up the drivers that repair left over the slew limit
+# repair_design leaves the inverters that drive the far engines' input buses as
+# they are. Each drives one engine pin about 180 um away across the near engine,
+# where no buffer can stand, so the driver is made stronger, a size at a time.
+set ladders {
+  {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+  {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f}
+}
+for {set round 1} {$round <= 4} {incr round} {
+  set count [report_slew_misses "before sizing, round $round" $reports/eco_slew_sizing.rpt]
+  if {$count == 0} break
+  set channel [open $reports/eco_slew_sizing.rpt]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set sized 0
+  foreach line $lines {
+    if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name pin]} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    }
+    if {$inst eq "NULL" || ![regexp {^([A-Za-z0-9]+)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size flavour]} {
+      puts "eco: $name/$pin stays over the slew limit, no larger cell of its kind"
+      continue
+    }
+    set larger ""
+    foreach ladder $ladders {
+      set index [lsearch -exact $ladder $size]
+      if {$index >= 0 && $index < [llength $ladder] - 1} {
+        set larger [lindex $ladder [expr {$index + 1}]]_ASAP7_75t_$flavour
+      }
+    }
+    set master [expr {$larger eq "" ? "NULL" : [[ord::get_db] findMaster $larger]}]
+    if {$master eq "NULL"} {
+      puts "eco: $name/$pin stays over the slew limit, no larger cell of its kind"
+      continue
+    }
+    puts "eco: $name [[$inst getMaster] getName] -> $larger for the slew at $pin"
+    $inst swapMaster $master
+    incr sized
+  }
+  if {$sized == 0} break
+}
+
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap -verbose
 repair_hold 5 -max_buffer_percent 5
 report_corners "after repair"
