@@ -652,3 +652,11 @@ The frozen outline follows from 52% utilization in the engine with the channels 
      - 328.320 um
    * - Die area
      - 59,854 um2 (0.0599 mm2)
+
+Release 1.0
+-----------
+
+Release 1.0 is commit b75ef06. It was built from a clean checkout by ``make signoff`` and is not signed off: the engine
+gives SIGNOFF PASS, also under the release bars, and the top gives SIGNOFF OPEN with four pins over the slew limit at
+SS (worst 0.369 ns). The bus plan check fails on five of its thirty items and flat timing on the engine's early port
+budgets, while flat setup and hold pass. ``runs/release_1_0.rst`` records the run and what stays open.

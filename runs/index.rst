@@ -299,3 +299,12 @@ measured there.
      - 0 at global route
      - engine 0 (ECO route clean on its second attempt)
      - engine 11,389 um2 of die
+   * - :doc:`release_1_0`
+     - engine, top
+     - ``make signoff`` from a clean checkout, release 1.0 (b75ef06): engine SIGNOFF PASS, top SIGNOFF OPEN on four slew pins
+     - engine +42.3, top +12.0 (sign-off)
+     - 0.0
+     - engine +4.4, top +6.4 (sign-off, FF)
+     - 0
+     - 0 markers after both levels' ECO routes; sign-off DRC passes
+     - top 59,854 um2 of die, 5,657 um2 of cells

@@ -7,74 +7,50 @@ and returns completions in request order on a credited 256-bit egress port. A re
 the counters of every node. The design is implemented in ASAP7 at 1.125 GHz as one engine partition (`dcu_engine`, eight
 SRAMs) placed four times under a top level (`dcu_top`, four SRAMs).
 
-<img src="runs/release_top.png" width="180" alt="Routed top level of the clean build: four engines over the strip, M7 wires blended in">
+<img src="runs/release_1_0_top.png" width="180" alt="Routed top level of release 1.0: the strip with its register files at the south edge, the near engines under the far engines' M7 buses, and the far engines">
 
-The design is not signed off. The last `make signoff` from a clean checkout (commit dafed39, see
-[release_signoff](runs/release_signoff.rst)) gave SIGNOFF OPEN at both levels: the engine on its static drop alone, the top
-on setup at SS (-74.5 ps, on the tag digit registers), hold at FF (-4.9 ps), 476 pins over the slew limit, the clock slew of
-one ring register and the static drop. The bus plan and flat timing checks failed too. Every miss stands in
-`signoff/pending`.
+The design is not signed off. Release 1.0 is commit b75ef06, built by `make signoff` from a clean checkout with an
+empty build folder, in two invocations and 5 h of wall time, whose stages for one run add up to about 4 h 20 min ([release_1_0](runs/release_1_0.rst)). The engine gives SIGNOFF PASS, also
+under the release bars. The top gives SIGNOFF OPEN: setup, hold, clocks, drop, DRC, LVS, equivalence, gate-level
+simulation, coverage and mutants pass, and four pins over the slew limit at SS (worst 0.369 ns, far-engine bus
+inverters whose nets the ECO route laid again) stay listed in `signoff/pending`. Of the own checks, the four-state
+reset, the SLVT share, scan shift through every chain, channels and utilization and the drop at the specified SRAM
+power pass; the bus plan (5 of 30 items) and flat timing fail. Flat setup and hold pass at SS and FF in both modes, but
+the top's paths into and out of the engines use more of the early (hold) side than the engine's port budgets leave
+them, by up to 32.5 ps in the functional mode.
 
-Since that run, and not yet through a clean `make signoff`, the response, allocation and credit inputs meet plain pin
-registers and the tag digits are decoded a stage later (DR-19, latency 19 cycles), the placement stage holds the top's port
-registers in a band at their pins ([top_band](runs/top_band.rst): setup at global route -61.0 ps against -81.3 ps, TNS
--183.5 ps against -1,499 ps), the specification's limits no longer add power to the register files
-([ir_new_limits](runs/ir_new_limits.rst)), and `make handoff` collects the views of both levels with a generated pin order.
-The figures below name the run that made them.
-
-The engine's closure pass is on main: port budgets derived from the routed top, hold and setup margins, clock gates
-split over their sinks, scan chains ordered by clock gate and a denser strap grid over the FIFO's register files
-([engine_closure](runs/engine_closure.rst)), and a post-route ECO stage that repairs hold against both modes' port
-budgets and slew on the extracted wires ([engine_eco_stage](runs/engine_eco_stage.rst): setup +46.7 ps, output hold
-+4.2 ps at FF, shift hold +3.5 ps at SS, no slew pin over). The engine's whole sign-off on that build gives SIGNOFF PASS, with an empty list of engine rows in
-`signoff/pending`.
-
-The top was built again on that engine to global routing ([top_tree](runs/top_tree.rst)). Its large clock gates are split
-over their flops as the engine's are, every clock branch is levelled to the far engines, and the scan chains keep
-together the flops of one gate copy, so the tree's hold repair inserts 1,006 cells where the clean build's needed 6,838.
-Its global routing is now closed at the stage's own bar ([top_groute](runs/top_groute.rst)): the global router halved
-M7's capacity over the engines, where no via can land, which left five far-engine bus nets in gcell columns of four
-and took 30 to over 50 congestion iterations, so each global route now reads the engine master as a pad; and with a
-tenth of M2 to M6 held back instead of a quarter the strip's crossbar nets are no longer detoured. The stage then
-routes in 8 iterations and ends, after repair, at +3.3 ps of setup at SS and +5.3 ps of hold at FF with no slew pin
-over, in six minutes (it stopped at -267.1 ps before). Its detailed route on that database ended with 0 DRC markers and 0 antenna violations after eight passes (3 h 12 min on fourteen threads); it has not yet been extracted, repaired by the ECO stage or signed off.
-
-The engine was then built again from the committed files on an empty build folder, with detailed routing and the ECO
-on fourteen threads ([engine_rebuild](runs/engine_rebuild.rst)): about 1 h 10 min from synthesis to views, where six
-threads took about three hours, and its whole sign-off gives SIGNOFF PASS (setup +42.3 ps, hold +4.4 ps, drop 0.42%).
-The ECO's detailed route now runs in a session of its own, so that a route stopped by a pin without access (DRT-1231)
-starts again from the saved database. The top was built on these views to global routing (+10.0 ps of setup at SS and
-+6.3 ps of hold at FF after repair, no slew pin over). Its detailed route, ECO, finish and sign-off were not run on
-this build, and `make signoff` from a clean checkout has not been run on these changes. It needs an estimated five to
-six hours, most of them the top's detailed route (3 h 12 min on fourteen threads).
+The release build took the top's ECO from commit 37b7dbb, which sizes up the drivers that repair leaves over the slew
+limit, and its sign-off configuration from a7d8097 and b75ef06 (pending rows only): the record says which stage ran at
+which commit. The top's sign-off was run twice, since its first run found no failure under a clock-slew row that
+was listed from a short STA session and stopped, so that the row could be removed.
 
 ## Targets and measured results
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
 | Setup, engine (placed, ideal clocks) | WNS at least -44 ps at placement | +122.2 ps | [engine_place](runs/engine_place.rst) |
-| Setup, engine (routed, sign-off, func SS) | 0 ps | +42.3 ps (commit 2a9e7a8) | [engine_rebuild](runs/engine_rebuild.rst) |
-| Hold, engine (routed, sign-off, FF and shift) | 0 ps | +4.4 ps, worst of both modes and corners (commit 2a9e7a8) | [engine_rebuild](runs/engine_rebuild.rst) |
-| Setup, top (routed, sign-off, func SS) | 0 ps | -74.5 ps, 248 endpoints (listed) | [release_signoff](runs/release_signoff.rst) |
-| Hold, top (routed, sign-off, FF) | 0 ps | -4.9 ps, 17 endpoints (listed) | [release_signoff](runs/release_signoff.rst) |
-| Hold and setup, flat (routed, SS and FF) | 0 ps | clean build: setup -74.5 ps, hold -4.9 ps (-2.8 ps inside two engines); every port group within its new budget by 15.6 ps, which that engine misses (listed) | [engine_closure](runs/engine_closure.rst) |
-| Slew | 0.32 ns | engine no pin over, worst 0.286 ns; top 476 pins over at SS, worst 0.539 ns (listed) | [engine_eco_stage](runs/engine_eco_stage.rst), [release_signoff](runs/release_signoff.rst) |
-| SLVT share | at most 28% of cells | engine 17.3%, top 14.4% (both routed) | [engine_closure](runs/engine_closure.rst), [release_signoff](runs/release_signoff.rst) |
-| Engine utilization | 52% at its floorplan | 52.0% | [release_signoff](runs/release_signoff.rst) |
-| Channels between engines | at most 12 um | 2.136 um (columns), 4.320 um (rows) | [release_signoff](runs/release_signoff.rst) |
-| Static IR drop, engine | 0.5% | 0.423% in sign-off's analysis and at the specified SRAM power (estimate), passes again after the ECO | [engine_closure](runs/engine_closure.rst), [engine_eco_stage](runs/engine_eco_stage.rst) |
-| Static IR drop, top grid | 2.5% | 3.97% in sign-off's analysis (listed); 1.72% at the specified SRAM power (estimate) | [release_signoff](runs/release_signoff.rst) |
-| DRC, LVS | no error | pass at both levels; DRC on sign-off's sample of 36 of 117 windows (engine) and 126 of 627 (top), LVS traced to the pins | [release_signoff](runs/release_signoff.rst) |
-| Bus plan against the routed top | match | stations, repeaters, feedthroughs match; 11 buses' layers do not (listed) | [release_signoff](runs/release_signoff.rst) |
-| Latency, every engine | at most 22 cycles | 19 cycles on the RTL with pin registers ([bench_rtl](runs/bench_rtl.rst)); 18 cycles on the clean build's routed netlist, before them | [release_signoff](runs/release_signoff.rst) |
-| Throughput | W/4 = 2 lines a cycle | 2,000 lines per 1,000 cycles (100%), on the RTL and on the routed top's netlist | [release_signoff](runs/release_signoff.rst) |
+| Setup, engine (routed, sign-off, func SS) | 0 ps | +42.3 ps (release build, commit b75ef06) | [release_1_0](runs/release_1_0.rst) |
+| Hold, engine (routed, sign-off, FF and shift) | 0 ps | +4.4 ps, worst of both modes and corners (release build) | [release_1_0](runs/release_1_0.rst) |
+| Setup, top (routed, sign-off, func SS) | 0 ps | +12.0 ps (release build) | [release_1_0](runs/release_1_0.rst) |
+| Hold, top (routed, sign-off, FF) | 0 ps | +6.4 ps, both modes (release build) | [release_1_0](runs/release_1_0.rst) |
+| Hold and setup, flat (routed, SS and FF) | 0 ps, every boundary check within the engine's budget | setup +12.0 ps at SS, hold +6.4 ps at FF, both modes; boundary checks outside the early budgets by up to 32.5 ps (func) and 54.5 ps (shift) at SS (listed) | [release_1_0](runs/release_1_0.rst) |
+| Slew | 0.32 ns | engine no pin over; top 4 pins over at SS, worst 0.369 ns (listed) | [release_1_0](runs/release_1_0.rst) |
+| SLVT share | at most 28% of cells | engine 17.1%, top 16.4% (both routed) | [release_1_0](runs/release_1_0.rst) |
+| Engine utilization | 52% at its floorplan | 52.0% | [release_1_0](runs/release_1_0.rst) |
+| Channels between engines | at most 12 um | 2.136 um (columns), 4.320 um (rows) | [release_1_0](runs/release_1_0.rst) |
+| Static IR drop, engine | 0.5% | 0.425% in sign-off's analysis and at the specified SRAM power (estimates) | [release_1_0](runs/release_1_0.rst) |
+| Static IR drop, top grid | 2.5% | 2.425% in sign-off's analysis at 327.4 mW; 1.370% at the specified SRAM power (estimates) | [release_1_0](runs/release_1_0.rst) |
+| DRC, LVS | no error | pass at both levels (sign-off's DRC samples its windows; LVS traced to the pins) | [release_1_0](runs/release_1_0.rst) |
+| Bus plan against the routed top | match | 25 of 30 items pass; the egress stations (credit gate, split clock gates) and engine 1's input layers fail (listed) | [release_1_0](runs/release_1_0.rst) |
+| Latency, every engine | at most 22 cycles | 19 cycles on the RTL and on the routed top's netlist (engines as RTL there), and on the routed engine's netlist | [release_1_0](runs/release_1_0.rst) |
+| Throughput | W/4 = 2 lines a cycle | 2,000 lines per 1,000 cycles (100%), on the RTL and on the routed top's netlist | [release_1_0](runs/release_1_0.rst) |
 | Engine cells | 22,000 planned | 24,624 (W = 8) | [trial_synthesis](runs/trial_synthesis.rst) |
-| Top cells | 14,000 planned | 22,331 after synthesis, 35,625 placed (clean build); 23,380 after synthesis at the current RTL | [release_signoff](runs/release_signoff.rst) |
+| Top cells | 14,000 planned | 23,372 after synthesis (release build) | [release_1_0](runs/release_1_0.rst) |
 | Coverage of the RTL | 90% of lines and branches | 100% of lines and branches | [bench_rtl](runs/bench_rtl.rst) |
 | Mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 17 of 20 (survivors 3, 91, 100, 108); engine 27 of 30, 17 of 20 (survivors 1, 4, 23; 91, 97, 103), at the current RTL | [bench_rtl](runs/bench_rtl.rst) |
-| Scan shift | every chain of both levels | pass, both levels routed | [release_signoff](runs/release_signoff.rst) |
-| Four-state reset | no unknown control output | pass, RTL and routed netlists | [release_signoff](runs/release_signoff.rst) |
-| Sign-off | SIGNOFF PASS at every level | engine SIGNOFF PASS (rebuilt from the committed files at 2a9e7a8 on an empty build folder, not by `make signoff`; [engine_rebuild](runs/engine_rebuild.rst)); top SIGNOFF OPEN on the clean build (misses in `signoff/pending`) | [engine_eco_stage](runs/engine_eco_stage.rst), [release_signoff](runs/release_signoff.rst) |
+| Scan shift | every chain of both levels | pass, both levels routed | [release_1_0](runs/release_1_0.rst) |
+| Four-state reset | no unknown control output | pass, RTL and routed netlists | [release_1_0](runs/release_1_0.rst) |
+| Sign-off | SIGNOFF PASS at every level | engine SIGNOFF PASS (also with `--release`); top SIGNOFF OPEN on slew alone, release 1.0 build | [release_1_0](runs/release_1_0.rst) |
 
 Figures that include the SRAMs rest on their typical-only views and are estimates. The die is 182.304 x 328.320 um
 (59,854 um2), with engines of 88.992 x 127.980 um.
