@@ -255,6 +255,19 @@ in shift mode too. It fails because boundary checks fall outside the engine's ea
 The top's own paths meet hold, so these are budgets that no longer describe the routed top: the budget table was
 derived from the clean build's top. At FF the reset, test and scan pins fall outside by up to 12.5 ps.
 
+Hand-off
+--------
+
+``make handoff`` on the release build wrote the 23 files of both levels (GDS, LEF, Liberty and SPEF at SS, TT and FF,
+netlist, the SDC of each mode, the pin order) with their checksums into ``build/handoff``. ``make check-pin-order`` on
+the routed databases passes:
+
+.. code-block:: text
+
+   pin order: PASS dcu_top order, 1685 pins in the planned order, 12 neighbouring pairs on different layers less than a slot (0.1069 um) apart taken as side by side
+   pin order: PASS dcu_top clock, core_clk at 91.068 um, -0.084 um from the centre, within a slot
+   pin order: PASS committed table, both levels match doc/pin_order.csv
+
 Summary of the run
 ------------------
 
