@@ -210,7 +210,16 @@ because the engine macro names no netlist, so the top's netlist was not simulate
 netlists. The engine's own gate-level simulation of its routed netlist measures 19 cycles as well.
 
 ``signoff run signoff/dcu_top.toml --release`` (four threads, lowered priority) was started beside the first top
-sign-off, before the clock-slew row was removed: see the table below.
+sign-off, before the clock-slew row was removed, and was not run again:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 913 s
+   FAIL  clocks       16 of 17 items passed, 1703 s
+   SIGNOFF FAIL dcu_top (not signed off): 28 passed; failed: clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+Under the release bars the open slew row fails, and its clocks check fails on the same stale row as the first whole
+run.
 
 Own checks
 ----------
