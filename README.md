@@ -11,7 +11,7 @@ SRAMs) placed four times under a top level (`dcu_top`, four SRAMs).
 
 The design is not signed off. Release 1.0 is commit b75ef06, built by `make signoff` from a clean checkout with an
 empty build folder, in two invocations and 5 h of wall time, whose stages for one run add up to about 4 h 20 min ([release_1_0](runs/release_1_0.rst)). The engine gives SIGNOFF PASS, also
-under the release bars. The top gives SIGNOFF OPEN: setup, hold, clocks, drop, DRC, LVS, equivalence, gate-level
+under the release bars. The top gives SIGNOFF OPEN (SIGNOFF FAIL under the release bars): setup, hold, clocks, drop, DRC, LVS, equivalence, gate-level
 simulation, coverage and mutants pass, and four pins over the slew limit at SS (worst 0.369 ns, far-engine bus
 inverters whose nets the ECO route laid again) stay listed in `signoff/pending`. Of the own checks, the four-state
 reset, the SLVT share, scan shift through every chain, channels and utilization and the drop at the specified SRAM
