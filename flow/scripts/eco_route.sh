@@ -14,7 +14,9 @@ mkdir -p "$stage_dir/logs" "$stage_dir/reports"
 rm -f "$stage_dir/reports/eco_blocked_pins.txt"
 
 # Route, and on a pin without access start again with its wire cleared
-for attempt in 1 2 3; do
+# Each attempt that stops finds one pin; the top's release 1.0 build needed
+# three attempts, so five are allowed.
+for attempt in 1 2 3 4 5; do
   echo "eco route: attempt $attempt"
   log=$stage_dir/logs/9_eco_route_$attempt.log
   env "$@" ECO_SIGNAL_LAYERS="$signal_layers" ECO_CLOCK_LAYERS="$clock_layers" \
@@ -27,5 +29,5 @@ for attempt in 1 2 3; do
     exit 1
   fi
 done
-echo "eco route: three attempts stopped on DRT-1231, see $stage_dir/reports/eco_blocked_pins.txt"
+echo "eco route: five attempts stopped on DRT-1231, see $stage_dir/reports/eco_blocked_pins.txt"
 exit 1
