@@ -137,6 +137,11 @@ Buses
 -----
 
 Every bus runs from a register to a register. None has a repeater along its route and none passes through an engine.
+Two stations are not plain registers. The egress station drives the engine's ``eg_credit`` through one AND gate of two
+of its own registers, the credit pin register and the registered allocation ready (DR-19), so that the credit loop keeps
+its length. These pins stand in the bus's ``gated`` list in ``bus_plan.json``. The flow splits the egress stations' large
+clock gates into copies at the top level, and ``eg_valid`` reaches their enables. A clock gate counts as a register of the
+station whose registers it alone clocks, because its latch holds the enable at the clock edge.
 
 .. list-table::
    :header-rows: 1
@@ -165,7 +170,7 @@ Every bus runs from a register to a register. None has a repeater along its rout
      - 266 each
      - distributor bus register
      - far engine's pin flops
-     - M7 over the near engine of the same column
+     - M7 over the near engine of the same column, ``engine1_in`` partly over engine 3
    * - ``engine0_eg``, ``engine3_eg``
      - 260 each
      - near engine's egress register
@@ -209,8 +214,14 @@ In the first placements, repair added a buffer on 130 to 200 of the far engines'
 strip, because the engine's output drivers see about 140 um of wire. These buffers sit in the strip at the end of the
 route.
 
-``make check-bus-plan`` holds the routed top to these layers. On the clean build's top only two inputs of engine 1 fail
-it, which run up on M7 from the strip over engine 3.
+The placer puts some of the distributor's engine-1 drivers in the east half of the strip (22 of the 266 nets in the
+release 1.0 build). Those nets run up on M7 over engine 3 and turn west in the row channel, which is as short as the
+planned route over engine 0, so the plan lets ``engine1_in`` run partly over ``u_engine3``. With them, 573 nets cross
+engine 3 on about 1,220 free M7 tracks.
+
+``make check-bus-plan`` holds the routed top to these layers and stations, and ``make check-bus-plan-faults`` shows it
+failing on two damaged copies of the routed top (a credit gate fed from another station, and a register of another
+station on an egress clock gate).
 
 Power
 -----

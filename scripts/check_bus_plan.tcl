@@ -435,11 +435,36 @@ foreach bus [dict get $plan buses] {
 # and an enable or credit, and nothing more.
 set gate_depth 2
 
+# Test whether a register belongs to a scope
+# The flow splits large clock gates into copies at the top level, so a clock
+# gate belongs to the scope whose registers it alone clocks. Its latch holds the
+# enable at the clock edge as a register would.
+proc of_scope {inst scope} {
+  if {[under $inst $scope]} {
+    return 1
+  }
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set clocked 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach endpoint [forward [$iterm getNet] wire] {
+      lassign $endpoint kind object
+      if {$kind ne "register" || ![under [$object getInst] $scope]} {
+        return 0
+      }
+      incr clocked
+    }
+  }
+  return [expr {$clocked > 0}]
+}
+
 proc registers_in {endpoints scope} {
   set found {}
   foreach endpoint $endpoints {
     lassign $endpoint kind object
-    if {$kind eq "register" && [under [$object getInst] $scope]} {
+    if {$kind eq "register" && [of_scope [$object getInst] $scope]} {
       lappend found [$object getInst]
     }
   }
@@ -450,11 +475,33 @@ proc strays {endpoints scope} {
   set found {}
   foreach endpoint $endpoints {
     lassign $endpoint kind object
-    if {$kind ne "register" || ![under [$object getInst] $scope]} {
+    if {$kind ne "register" || ![of_scope [$object getInst] $scope]} {
       lappend found [describe $endpoint]
     }
   }
   return $found
+}
+
+# Test whether a driver is a gate of a scope fed by its registers alone
+# The plan names such pins in a bus's "gated" list.
+proc gated_by {driver scope} {
+  lassign $driver kind object
+  if {$kind ne "logic" || ![under [$object getInst] $scope]} {
+    return 0
+  }
+  set inputs 0
+  foreach iterm [[$object getInst] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[$iterm getNet] eq "NULL"} {
+      return 0
+    }
+    lassign [backward [$iterm getNet]] input_kind input_object
+    if {$input_kind ne "register" || ![under [$input_object getInst] $scope]} {
+      return 0
+    }
+    incr inputs
+  }
+  return [expr {$inputs > 0}]
 }
 
 proc outside_strip {insts} {
@@ -632,7 +679,10 @@ proc bus_stations {bus} {
             }
           } else {
             set driver [backward [$iterm getNet]]
-            if {[lindex $driver 0] ne "register" || ![under [[lindex $driver 1] getInst] $scope]} {
+            set gated [expr {[dict exists $bus gated] && $pin in [dict get $bus gated]}]
+            if {$gated && [gated_by $driver $scope]} {
+              lappend notes "$name/$pin from a gate of $scope registers"
+            } elseif {[lindex $driver 0] ne "register" || ![under [[lindex $driver 1] getInst] $scope]} {
               lappend problems "$name/$pin is driven by [describe $driver], not a register of $scope"
             }
           }
@@ -811,7 +861,8 @@ puts "bus plan: repeaters on the bus wires (plan 0, port buffers and repair incl
 # A strip route keeps every segment on the plan's layers and off the engines, except
 # where it meets a pin on another layer. A route over an engine keeps every
 # segment above that engine on the plan's layers, except in the turn band under
-# the engine's north edge, and must have one there.
+# the engine's north edge, and must have one there. A route partly over an
+# engine may cross it on the same terms but need not.
 set routed 0
 foreach net [$top getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -829,7 +880,9 @@ if {!$routed} {
   foreach bus [dict get $plan buses] {
     set bus_layers [dict get $bus layers]
     set route [dict get $bus route]
-    set over [regexp -all -inline {u_engine\d+} [regsub -all {,} $route " "]]
+    set partly [regexp -all -inline {partly over u_engine\d+} $route]
+    set partly [lmap item $partly {lindex $item end}]
+    set over [lmap name [regexp -all -inline {u_engine\d+} [regsub -all {,} $route " "]] {expr {$name in $partly ? [continue] : $name}}]
     if {[string match "*over the near engines*" $route]} {
       lappend over {*}$near_engines
     }
@@ -882,7 +935,7 @@ if {!$routed} {
 
           set where [format "(%.2f, %.2f)" [microns $x1] [microns $y1]]
           foreach name $above {
-            if {$name in $over} {
+            if {$name in $over || $name in $partly} {
               dict incr over_segments $name
               set in_turn [expr {$y1 >= [[dict get $engine_box $name] yMax] - $turn_band}]
               if {$layer ni $bus_layers && !$in_turn} {

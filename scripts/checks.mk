@@ -45,6 +45,11 @@ check-channels:
 check-bus-plan:
 	$(OPENROAD) -no_init -no_splash -exit -threads 2 scripts/check_bus_plan.tcl
 
+# The same check on damaged copies of the routed top, which it must fail
+.PHONY: check-bus-plan-faults
+check-bus-plan-faults:
+	BUS_PLAN_FAULTS_DIR=$(CHECKS_DIR)/bus_plan_faults scripts/bus_plan_faults.sh
+
 # Static IR drop at the specified register-file power
 # Logic cells draw what each level's sign-off run reported on its workload, so
 # these run after sign-off. The limits are the specification's shares.
