@@ -137,14 +137,13 @@ proc repeaters {iterm} {
 
 set bus_report [open $reports/bus_plan.rpt w]
 set plan_faults 0
-puts $bus_report [format "%-12s %-16s %5s %10s %10s %9s %10s" bus route nets "M7 over" "other um" repeaters faults]
+puts $bus_report [format "%-12s %-38s %5s %10s %10s %9s %10s" bus route nets "M7 over" "other um" repeaters faults]
 foreach bus [dict get $plan buses] {
   set name [dict get $bus name]
   if {![regexp {^engine(\d)_(in|eg)$} $name -> index side]} continue
   set engine [$block findInst u_engine$index]
   set route [dict get $bus route]
-  set allowed {}
-  regexp {^over (\S+)$} $route -> allowed
+  set allowed [regexp -all -inline {u_engine\d+} $route]
   set nets 0
   set on_m7 0.0
   set elsewhere 0.0
@@ -178,7 +177,7 @@ foreach bus [dict get $plan buses] {
         if {[$box xMax] <= [$other_box xMin] || [$box xMin] >= [$other_box xMax]
             || [$box yMax] <= [$other_box yMin] || [$box yMin] >= [$other_box yMax]} continue
         set length [expr {double(max([$box dx], [$box dy])) / $dbu}]
-        if {$other eq $allowed && $layer eq "M7"} {
+        if {$other in $allowed && $layer eq "M7"} {
           set on_m7 [expr {$on_m7 + $length}]
         } elseif {$other ne [$engine getName]} {
           set elsewhere [expr {$elsewhere + $length}]
@@ -188,7 +187,7 @@ foreach bus [dict get $plan buses] {
     }
   }
   incr plan_faults $faults
-  puts $bus_report [format "%-12s %-16s %5d %10.1f %10.1f %9d %10d" $name $route $nets $on_m7 $elsewhere $repeated $faults]
+  puts $bus_report [format "%-12s %-38s %5d %10.1f %10.1f %9d %10d" $name $route $nets $on_m7 $elsewhere $repeated $faults]
 }
 close $bus_report
 puts "bus plan: see $reports/bus_plan.rpt"
