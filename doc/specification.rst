@@ -325,12 +325,19 @@ engine's registers. The latest time bounds setup and the earliest bounds hold: a
 output must hold its old value until the earliest time and settle by the latest. A negative earliest time on an output
 means that the top captures it after the engine's mean clock edge, so the engine must hold the output that much longer.
 
-The budgets come from the routed top of the clean build (run ``release_signoff`` in ``runs/``), timed flat with its four
-engines in both modes at SS and FF. For each group, the routed figure is the latest and the earliest time that the top
-used at the engine's boundary cells, over the near engines (0 and 3) and the far ones (1 and 2) and both corners. The
-latest time is that figure plus 10% of the period, and the earliest is the figure less 15 ps, both rounded outward to
-5 ps. The 10% leaves the top room to change its routing and repair, and the 15 ps covers the engine's port registers
-moving against its mean arrival and the 4 to 6 ps by which flat timing reads hold worse than the engine alone.
+The budgets come from the routed top of release 1.0 (``runs/release_1_0.rst``), timed flat with its four engines in both
+modes at SS and FF. For each group, the routed figure is the latest and the earliest time that the top used at the engine's
+boundary cells, over the near engines (0 and 3) and the far ones (1 and 2). The latest time is the latest figure of either
+corner plus 10% of the period, and it stands at every corner, since setup binds at SS. The earliest time is given for each
+corner, because the top's clock tree and wires scale with the corner and the engine's own hold paths scale with them. At SS
+it is the SS figure less 15 ps, at FF the FF figure less 10 ps, and at TT halfway between the two, since flat timing runs at
+SS and FF only. All are rounded outward to 5 ps. The 10% leaves the top room to change its routing and repair, and the
+earliest margin covers the engine's port registers moving against its mean arrival and the 4 to 6 ps by which flat timing
+reads hold worse than the engine alone.
+
+Note that the top captures the near engines' egress beats and credit up to 104.5 ps after the engine's mean clock edge at
+SS and 48.7 ps at FF. A single earliest time for both corners would have asked the engine for 45 ps more hold at FF than
+the top needs there.
 
 .. list-table::
    :header-rows: 1
@@ -338,197 +345,199 @@ moving against its mean arrival and the 4 to 6 ps by which flat timing reads hol
    * - Group
      - Ports
      - Mode
-     - Earliest (ps)
-     - Routed earliest (ps)
+     - Earliest SS / TT / FF (ps)
+     - Routed earliest SS / FF (ps)
      - Latest (ps)
      - Routed latest (ps)
    * - in beats (input, ``core_clk``)
      - ``in_valid``, ``in_raw``, ``in_last``, ``in_poison``, ``in_data[*]``, ``in_slot[*]``
      - func
-     - 40
-     - 56.0 (near, FF)
-     - 660
-     - 568.5 (far, SS)
+     - 75 / 45 / 20
+     - 93.6 / 33.3 (near)
+     - 595
+     - 501.2 (far, SS)
    * -
      -
      - shift
-     - 30
-     - 45.9 (near, FF)
-     - 1545
-     - 541.0 (far, SS)
+     - 75 / 50 / 25
+     - 93.6 / 38.0 (near)
+     - 1505
+     - 501.2 (far, SS)
    * - in credit (output, ``core_clk``)
      - ``in_credit``
      - func
-     - -40
-     - -23.1 (near, SS)
-     - 380
-     - 290.1 (far, SS)
+     - -90 / -70 / -45
+     - -72.5 / -32.7 (near)
+     - 230
+     - 136.7 (near, SS)
    * -
      -
      - shift
-     - -30
-     - -11.5 (near, FF)
-     - 1320
-     - 317.5 (far, SS)
+     - -90 / -70 / -50
+     - -72.5 / -37.4 (near)
+     - 1140
+     - 136.7 (near, SS)
    * - eg beats (output, ``core_clk``)
      - ``eg_valid``, ``eg_last``, ``eg_poison``, ``eg_data[*]``
      - func
-     - -75
-     - -59.4 (far, SS)
-     - 480
-     - 388.9 (far, SS)
+     - -120 / -90 / -60
+     - -104.5 / -48.7 (near)
+     - 390
+     - 297.9 (far, SS)
    * -
      -
      - shift
-     - -50
-     - -33.7 (far, SS)
-     - 1420
-     - 416.4 (far, SS)
+     - -120 / -95 / -65
+     - -104.5 / -53.4 (near)
+     - 1300
+     - 297.9 (far, SS)
    * - eg credit (input, ``core_clk``)
      - ``eg_credit``
      - func
-     - 75
-     - 92.9 (near, FF)
-     - 480
-     - 388.2 (far, SS)
+     - 160 / 115 / 70
+     - 177.4 / 83.8 (near)
+     - 555
+     - 465.0 (far, SS)
    * -
      -
      - shift
-     - 65
-     - 82.8 (near, FF)
-     - 1365
-     - 360.7 (far, SS)
+     - 160 / 115 / 75
+     - 177.4 / 88.4 (near)
+     - 1465
+     - 465.0 (far, SS)
    * - core rst n (input, ``core_clk``)
      - ``core_rst_n``
      - func
-     - 60
-     - 77.3 (near, FF)
-     - 355
-     - 261.1 (far, SS)
+     - 90 / 60 / 35
+     - 107.2 / 47.5 (near)
+     - 440
+     - 347.3 (far, SS)
    * -
      -
      - shift
-     - 50
-     - 67.2 (near, FF)
-     - 1235
-     - 233.7 (far, SS)
+     - 90 / 65 / 40
+     - 107.2 / 52.2 (near)
+     - 1350
+     - 347.3 (far, SS)
    * - ring in (input, ``ring_clk``)
      - ``ring_in_valid``, ``ring_in_data[*]``
      - func
-     - 35
-     - 54.3 (near, FF)
-     - 745
-     - 240.3 (far, SS)
+     - 115 / 85 / 55
+     - 131.4 / 67.8 (near)
+     - 880
+     - 379.7 (far, SS)
    * -
      -
      - shift
-     - 35
-     - 54.3 (near, FF)
-     - 1245
-     - 240.3 (far, SS)
+     - 115 / 85 / 55
+     - 131.4 / 67.8 (near)
+     - 1380
+     - 379.7 (far, SS)
    * - ring out (output, ``ring_clk``)
      - ``ring_out_valid``, ``ring_out_data[*]``
      - func
-     - -65
-     - -45.9 (near, SS)
-     - 805
-     - 300.7 (near, SS)
+     - -25 / -20 / -15
+     - -8.7 / -2.1 (near)
+     - 680
+     - 175.6 (near, SS)
    * -
      -
      - shift
-     - -65
-     - -45.9 (near, SS)
-     - 1305
-     - 300.7 (near, SS)
+     - -25 / -20 / -15
+     - -8.7 / -2.1 (near)
+     - 1180
+     - 175.6 (near, SS)
    * - ring rst n (input, ``ring_clk``)
      - ``ring_rst_n``
      - func
-     - 45
-     - 62.7 (near, FF)
-     - 795
-     - 292.8 (far, SS)
+     - 90 / 60 / 35
+     - 106.3 / 48.3 (near)
+     - 785
+     - 280.3 (far, SS)
    * -
      -
      - shift
-     - 45
-     - 62.7 (near, FF)
-     - 1295
-     - 292.8 (far, SS)
+     - 90 / 60 / 35
+     - 106.3 / 48.3 (near)
+     - 1285
+     - 280.3 (far, SS)
    * - scan in (input, ``core_clk``)
-     - ``scan_in[0]``, ``scan_in[1]``, ``scan_in[2]``, ``scan_in[3]``
+     - ``scan_in[0]`` to ``scan_in[3]``
      - func
-     - 45
-     - 63.6 (near, FF)
-     - 545
-     - 454.9 (far, SS)
+     - 85 / 55 / 30
+     - 100.9 / 41.1 (near)
+     - 605
+     - 512.1 (far, SS)
    * -
      -
      - shift
-     - 35
-     - 53.5 (near, FF)
-     - 4250
-     - 3249.7 (far, SS)
+     - 85 / 60 / 35
+     - 100.9 / 45.8 (near)
+     - 4335
+     - 3334.4 (far, SS)
    * - scan out (output, ``core_clk``)
-     - ``scan_out[0]``, ``scan_out[1]``, ``scan_out[2]``, ``scan_out[3]``
+     - ``scan_out[0]`` to ``scan_out[3]``
      - func
-     - -15
-     - 3.8 (near, SS)
-     - 525
-     - 431.4 (far, SS)
+     - 20 / 20 / 25
+     - 35.9 / 36.6 (near)
+     - 395
+     - 305.1 (far, SS)
    * -
      -
      - shift
-     - 5
-     - 22.8 (near, FF)
-     - 4285
-     - 3281.2 (far, SS)
+     - 20 / 20 / 20
+     - 35.9 / 31.9 (near)
+     - 4130
+     - 3127.4 (far, SS)
    * - ring scan in (input, ``ring_clk``)
      - ``scan_in[4]``
      - func
-     - 25
-     - 40.6 (near, FF)
-     - 2720
-     - 2216.7 (far, SS)
+     - 75 / 55 / 35
+     - 92.9 / 48.9 (near)
+     - 2730
+     - 2230.0 (far, SS)
    * -
      -
      - shift
-     - 25
-     - 40.6 (near, FF)
-     - 4220
-     - 3216.7 (far, SS)
+     - 75 / 55 / 35
+     - 92.9 / 48.9 (near)
+     - 4230
+     - 3230.0 (far, SS)
    * - ring scan out (output, ``ring_clk``)
      - ``scan_out[4]``
      - func
-     - 25
-     - 44.0 (near, FF)
-     - 2750
-     - 2249.6 (far, SS)
+     - 50 / 40 / 35
+     - 66.1 / 45.2 (near)
+     - 2635
+     - 2131.7 (far, SS)
    * -
      -
      - shift
-     - 25
-     - 44.0 (near, FF)
-     - 4250
-     - 3249.6 (far, SS)
+     - 50 / 40 / 35
+     - 66.1 / 45.2 (near)
+     - 4135
+     - 3131.7 (far, SS)
    * - test (input, ``core_clk``)
      - ``scan_en``, ``test_mode``
      - func
-     - 115
-     - 130.7 (far, FF)
-     - 555
-     - 462.8 (near, SS)
+     - 150 / 120 / 90
+     - 166.4 / 103.2 (near)
+     - 565
+     - 473.5 (far, SS)
    * -
      -
      - shift
-     - 105
-     - 120.6 (far, FF)
-     - 1440
-     - 435.3 (near, SS)
+     - 150 / 120 / 95
+     - 166.4 / 107.9 (near)
+     - 1475
+     - 473.5 (far, SS)
 
 The table is kept in ``flow/dcu_engine/budgets.tcl``, which both of the engine's SDC files read, and its figures stand again
-in ``signoff/dcu_engine.toml``. Both modes hold the test pins, so their figures were taken with the hold lifted, and in
-shift mode from the top's functional delay at its pin. They switch only at the shift clock, and the engine's flow therefore
-does not time their setup at ``core_clk``, only their hold.
+in ``signoff/dcu_engine.toml``, with the largest earliest time of the three corners. Sign-off reads the SDC once for each
+corner and names the corner in ``SIGNOFF_CORNER``, so each corner gets its own earliest time. The flow times SS and FF in one
+session and takes the FF earliest time, at which the engine's own hold is shortest. Both modes hold the test pins, so their
+figures were taken with the hold lifted, and in shift mode from the top's functional delay at its pin. They switch only at
+the shift clock, and the engine's flow therefore does not time their setup at ``core_clk``, only their hold.
 
 Flat timing (``make check-flat-timing``) reports, for every group and every engine, the budget, the flat figure and the
 margin between them, at SS and FF in both modes, and fails on any negative margin. It also times the engine alone against

@@ -23,6 +23,7 @@ proc ps {seconds} {
 # The engine's SDC reads the same table, so a changed table moves both the
 # engine's own times and the budgets reported here.
 set ::engine_budget_file $::env(FLAT_BUDGETS)
+set ::env(ENGINE_BUDGET_CORNER) $corner
 if {[catch {source $::engine_budget_file} error_text]} {
   stop "cannot read the budget table $::engine_budget_file: $error_text"
 }
@@ -32,7 +33,7 @@ if {$mode_index < 0} {
 }
 proc group_window {group} {
   set entry [dict get $::engine_budgets $group]
-  return [lindex $entry [expr {3 + $::mode_index}]]
+  return [budget_window [lindex $entry [expr {3 + $::mode_index}]]]
 }
 
 # Read the corner's cells

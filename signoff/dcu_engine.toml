@@ -23,71 +23,72 @@ name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
 
 # Port budgets, as in flow/dcu_engine/budgets.tcl
+# Each earliest time here is the largest of the table's three corners.
 [[timing.port]]
 name = "in_*"
 modes = ["func"]
-input_ns = [0.04, 0.66]
-output_ns = [-0.04, 0.38]
+input_ns = [0.075, 0.595]
+output_ns = [-0.045, 0.23]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "eg_*"
 modes = ["func"]
-input_ns = [0.075, 0.48]
-output_ns = [-0.075, 0.48]
+input_ns = [0.16, 0.555]
+output_ns = [-0.06, 0.39]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "core_rst_n"
 modes = ["func"]
-input_ns = [0.06, 0.355]
+input_ns = [0.09, 0.44]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "ring_rst_n"
 modes = ["func"]
-input_ns = [0.045, 0.795]
+input_ns = [0.09, 0.785]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "ring_*"
 modes = ["func"]
-input_ns = [0.035, 0.745]
-output_ns = [-0.065, 0.805]
+input_ns = [0.115, 0.88]
+output_ns = [-0.015, 0.68]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "scan_*[4]"
 modes = ["func"]
-input_ns = [0.025, 2.72]
-output_ns = [0.025, 2.75]
+input_ns = [0.075, 2.73]
+output_ns = [0.05, 2.635]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "scan_en"
 modes = ["func"]
-input_ns = [0.115, 0.555]
+input_ns = [0.15, 0.565]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "test_mode"
 modes = ["func"]
-input_ns = [0.115, 0.555]
+input_ns = [0.15, 0.565]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.045, 0.545]
-output_ns = [-0.015, 0.525]
+input_ns = [0.085, 0.605]
+output_ns = [0.025, 0.395]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
@@ -100,68 +101,68 @@ load_ff = 5
 [[timing.port]]
 name = "in_*"
 modes = ["shift"]
-input_ns = [0.03, 1.545]
-output_ns = [-0.03, 1.32]
+input_ns = [0.075, 1.505]
+output_ns = [-0.05, 1.14]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "eg_*"
 modes = ["shift"]
-input_ns = [0.065, 1.365]
-output_ns = [-0.05, 1.42]
+input_ns = [0.16, 1.465]
+output_ns = [-0.065, 1.3]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "core_rst_n"
 modes = ["shift"]
-input_ns = [0.05, 1.235]
+input_ns = [0.09, 1.35]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "ring_rst_n"
 modes = ["shift"]
-input_ns = [0.045, 1.295]
+input_ns = [0.09, 1.285]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "ring_*"
 modes = ["shift"]
-input_ns = [0.035, 1.245]
-output_ns = [-0.065, 1.305]
+input_ns = [0.115, 1.38]
+output_ns = [-0.015, 1.18]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "scan_*[4]"
 modes = ["shift"]
-input_ns = [0.025, 4.22]
-output_ns = [0.025, 4.25]
+input_ns = [0.075, 4.23]
+output_ns = [0.05, 4.135]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "scan_en"
 modes = ["shift"]
-input_ns = [0.105, 1.44]
+input_ns = [0.15, 1.475]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "test_mode"
 modes = ["shift"]
-input_ns = [0.105, 1.44]
+input_ns = [0.15, 1.475]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_ns = [0.035, 4.25]
-output_ns = [0.005, 4.285]
+input_ns = [0.085, 4.335]
+output_ns = [0.02, 4.13]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 

@@ -46,7 +46,7 @@ set arrival(ring_clk) [at_mean_arrival ring_clk]
 
 foreach {group budget} $engine_budgets {
   lassign $budget direction clock names window
-  lassign $window earliest latest
+  lassign [budget_window $window] earliest latest
   set ports [get_ports $names]
   if {$direction eq "input"} {
     set_input_delay {*}$arrival($clock) -max $latest $ports

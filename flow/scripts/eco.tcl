@@ -27,11 +27,11 @@ proc set_port_budgets {{eased {}}} {
   }
   foreach {group budget} $engine_budgets {
     lassign $budget direction clock names func shift
-    set earliest [expr {min([lindex $func 0], [lindex $shift 0])}]
+    set earliest [expr {min([lindex [budget_window $func] 0], [lindex [budget_window $shift] 0])}]
     if {[lindex $eased 0] eq $direction} {
       set earliest [expr {$earliest + [lindex $eased 1]}]
     }
-    set latest [lindex $func 1]
+    set latest [lindex [budget_window $func] 1]
     set ports [get_ports $names]
     if {$direction eq "input"} {
       set_input_delay {*}$arrival($clock) -max $latest $ports

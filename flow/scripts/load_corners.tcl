@@ -160,15 +160,15 @@ proc widen_sram_hold {extra} {
 }
 
 # Take the repair's hold margin back at the ports
-# The port budgets carry their own 15 ps, and each picosecond of FF hold that
-# repair bought at the egress outputs cost two to three at SS, which their
-# 480 ps budget could not give. The ports' earliest times are therefore moved
+# The port budgets carry their own 10 to 15 ps, and each picosecond of FF hold
+# that repair bought at the egress outputs cost two to three at SS, which their
+# latest time could not give. The ports' earliest times are therefore moved
 # by the margin while hold is repaired, and set back with an extra of 0.
 proc shift_port_hold {extra} {
   source flow/dcu_engine/budgets.tcl
   foreach {group budget} $engine_budgets {
     lassign $budget direction clock names window
-    set earliest [expr {[lindex $window 0] + $extra}]
+    set earliest [expr {[lindex [budget_window $window] 0] + $extra}]
     set ports [get_ports $names]
     if {$direction eq "input"} {
       set_input_delay {*}[at_mean_arrival $clock] -min $earliest $ports
