@@ -20,14 +20,14 @@ report_corners "routed"
 # shift mode lets the input beats, the egress credit, the core reset and the
 # scan inputs arrive up to 10 ps sooner than the functional one, and only one
 # SDC can be loaded.
-proc set_port_budgets {{eased {}}} {
+proc set_port_budgets {{eased {}} {extra 0}} {
   source flow/dcu_engine/budgets.tcl
   foreach clock {core_clk ring_clk} {
     set arrival($clock) [at_mean_arrival $clock]
   }
   foreach {group budget} $engine_budgets {
     lassign $budget direction clock names func shift
-    set earliest [expr {min([lindex [budget_window $func] 0], [lindex [budget_window $shift] 0])}]
+    set earliest [expr {min([lindex [budget_window $func] 0], [lindex [budget_window $shift] 0]) - $extra}]
     if {[lindex $eased 0] eq $direction} {
       set earliest [expr {$earliest + [lindex $eased 1]}]
     }
@@ -41,7 +41,7 @@ proc set_port_budgets {{eased {}}} {
       set_output_delay {*}$arrival($clock) -min $earliest $ports
     }
   }
-  puts "margin: port budgets set on the extracted clock, earliest of both modes, eased: [expr {$eased eq {} ? "none" : $eased}]"
+  puts "margin: port budgets set on the extracted clock, earliest of both modes less $extra ps, eased: [expr {$eased eq {} ? "none" : $eased}]"
 }
 
 # Report the worst hold at the ports
@@ -111,7 +111,10 @@ global_route -start_incremental
 repair_design -slew_margin 10 -verbose
 
 # Repair hold at both corners
-# The ports keep 5 ps over their budget, which carries its own 15 ps. The
+# The ports keep 10 ps over their budget, which carries its own 10 to 15 ps.
+# Sign-off reads hold at the port flops about 5 ps below the flow at FF
+# (in_data[128] at -1.9 ps against +3.4 ps on the release 1.0 engine under the
+# per-corner table), so they get 5 ps more than the other endpoints. The
 # repair uses buffers alone, because it put an HB4 delay cell (102 ps at SS) on
 # inputs that lacked 4 ps and left them 20 ps of setup. The inputs are repaired
 # first, with the outputs' earliest times eased by 100 ps, since each picosecond
@@ -119,11 +122,13 @@ repair_design -slew_margin 10 -verbose
 # repair stops at every endpoint once setup is down to its margin.
 set hold_margin 5
 set setup_margin 20
-set_port_budgets {output 100}
+set port_hold_extra 5
+set_port_budgets {output 100} $port_hold_extra
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 2 -verbose
 report_corners "after input hold repair"
-set_port_budgets
+set_port_budgets {} $port_hold_extra
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 2 -verbose
+set_port_budgets
 report_corners "after hold repair"
 report_port_hold "after hold repair"
 
