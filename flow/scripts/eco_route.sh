@@ -9,9 +9,16 @@ signal_layers=$3
 clock_layers=$4
 shift 4
 
-# Start with no pin cleared
+# Start with no pin cleared, unless a stopped run left pins for the same database
+# A stage killed between attempts then takes up where it stopped.
 mkdir -p "$stage_dir/logs" "$stage_dir/reports"
-rm -f "$stage_dir/reports/eco_blocked_pins.txt"
+placed_sum=$(sha256sum "$stage_dir/9_eco_placed.odb" | cut -d' ' -f1)
+if [ "$(cat "$stage_dir/reports/eco_blocked_pins.sum" 2>/dev/null)" != "$placed_sum" ]; then
+  rm -f "$stage_dir/reports/eco_blocked_pins.txt"
+  echo "$placed_sum" > "$stage_dir/reports/eco_blocked_pins.sum"
+else
+  echo "eco route: keeping $(wc -l < "$stage_dir/reports/eco_blocked_pins.txt" 2>/dev/null || echo 0) cleared pins of an earlier run on the same database"
+fi
 
 # Route, and on a pin without access start again with its wire cleared
 # Each attempt that stops finds one pin; the top's release 1.0 build needed
