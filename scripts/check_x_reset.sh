@@ -4,8 +4,9 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
+source scripts/cell_models.sh
+
 out=${X_RESET_DIR:-build/checks/x_reset}
-cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 
 fail() {
   echo "x-reset: FAIL, $*"
@@ -35,17 +36,13 @@ else
       defines="-DSCAN_INSERTED"
       echo "x-reset: $netlist has scan chains, so the scan_out pins are not checked"
     fi
-    # Map every flavour onto the RVT models, the only ones the kit has in Verilog.
-    sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' "$netlist" > "$out/netlist$index.v" || fail "cannot copy $netlist"
+    map_flavours "$netlist" "$out/netlist$index.v" || fail "cannot copy $netlist"
     sources="$sources $out/netlist$index.v"
     index=$((index + 1))
   done
-  for group in AO_RVT_TT_201020 OA_RVT_TT_201020 INVBUF_RVT_TT_201020 SIMPLE_RVT_TT_201020 SEQ_RVT_TT_220101; do
-    sources="$sources $cells/asap7sc7p5t_$group.v"
-  done
-  sources="$sources $cells/empty.v"
+  sources="$sources $cell_models $sequential_models"
 fi
-sources="$sources $(ls rtl/models/*.sv)"
+sources="$sources $sram_models"
 for file in $sources tests/cases/lines_onebeat.hex; do
   [ -f "$file" ] || fail "$file not found"
 done

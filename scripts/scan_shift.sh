@@ -12,11 +12,8 @@ fi
 engine_database=$1
 top_database=${2:-}
 out=${SCAN_SHIFT_DIR:-build/checks/scan_shift}
-cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
-models="$cells/asap7sc7p5t_AO_RVT_TT_201020.v $cells/asap7sc7p5t_OA_RVT_TT_201020.v
-        $cells/asap7sc7p5t_INVBUF_RVT_TT_201020.v $cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v
-        $cells/empty.v $(ls rtl/models/*.sv)"
-sequential=$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v
+source scripts/cell_models.sh
+models="$cell_models $sram_models"
 
 fail() {
   echo "scan: FAIL, $*"
@@ -27,7 +24,7 @@ fail() {
 for tool in openroad iverilog vvp timeout; do
   command -v $tool > /dev/null || fail "$tool not found"
 done
-for file in "$engine_database" $top_database $models $sequential; do
+for file in "$engine_database" $top_database $models $sequential_models; do
   [ -f "$file" ] || fail "$file not found"
 done
 mkdir -p "$out" || fail "cannot create $out"
@@ -38,16 +35,7 @@ else
 fi
 
 # Copy the sequential models with a clock-to-output delay
-# The kit's models have no delays, so a flop deeper in the clock tree than its
-# neighbour takes the neighbour's new bit on the same edge. Every flop and latch
-# output is given 10 ps. The timing checks and their delayed nets are left out,
-# because Icarus ignores the checks and the nets cost a third of the run time.
-awk '/^\t\/\/ Timing$/ {skip = 1} !skip {print} /^\tendspecify$/ {skip = 0}' "$sequential" \
-  | sed -E -e 's/delayed_//g' -e 's/^(\s*)buf \((QN?), (int_fwire_IQN?)\);/\1buf #0.01 (\2, \3);/' > "$out/seq_models.v" \
-  || fail "cannot copy $sequential"
-delayed=$(grep -c 'buf #0.01 (Q' "$out/seq_models.v")
-[ "$delayed" -eq 23 ] || fail "expected 23 flop and latch outputs in $sequential, delayed $delayed"
-grep -q specify "$out/seq_models.v" && fail "timing blocks left in $out/seq_models.v"
+problem=$(delayed_sequential_models "$out/seq_models.v") || fail "$problem"
 models="$models $out/seq_models.v"
 
 # Trace, compile and shift one level
@@ -84,10 +72,8 @@ run_level() {
   fi
 
   # Compile the netlists with the kit's cell models
-  # Every flavour maps onto the RVT models, the only ones the kit has in Verilog.
   local netlists=$dir/netlist_rvt.v defines=""
-  sed -E 's/_ASAP7_75t_(SL|L)\b/_ASAP7_75t_R/g' "$dir/netlist.v" > "$dir/netlist_rvt.v" \
-    || fail "$level, cannot map the cell flavours"
+  map_flavours "$dir/netlist.v" "$dir/netlist_rvt.v" || fail "$level, cannot map the cell flavours"
   if [ $level = dcu_top ]; then
     netlists="$netlists $out/dcu_engine/netlist_rvt.v"
     defines=-DSCAN_TOP
