@@ -6,8 +6,10 @@ SLVT_INPUTS ?= build/dcu_engine/6_detail_place.odb
 X_RESET_NETLISTS ?= build/dcu_top/synth.v build/dcu_engine/synth.v
 SCAN_DATABASE ?= build/dcu_engine/6_detail_place.odb
 SCAN_TOP_DATABASE ?= build/dcu_top/final.odb
+GATESIM_TOP_NETLIST ?= build/dcu_top/final.v
+GATESIM_ENGINE_NETLIST ?= build/dcu_engine/final.v
 
-.PHONY: own-checks check-x-reset check-x-reset-netlist check-slvt check-scan
+.PHONY: own-checks check-x-reset check-x-reset-netlist check-slvt check-scan check-gatesim-netlists
 own-checks: check-x-reset check-slvt check-scan
 
 # Unknown outputs after reset, on the RTL and on the synthesized netlists
@@ -25,6 +27,11 @@ check-slvt:
 # Set SCAN_TOP_DATABASE empty to check the engine alone.
 check-scan:
 	SCAN_SHIFT_DIR=$(CHECKS_DIR)/scan_shift scripts/scan_shift.sh $(SCAN_DATABASE) $(SCAN_TOP_DATABASE)
+
+# Bench tests on the top's netlist with the engine's netlist in all four places
+check-gatesim-netlists:
+	GATESIM_DIR=$(CHECKS_DIR)/gatesim_netlists FLOW_HOME=$(FLOW_HOME) \
+	scripts/gatesim_netlists.sh $(GATESIM_TOP_NETLIST) $(GATESIM_ENGINE_NETLIST)
 
 # Layout checks of the top and its engines
 # Each reads the routed databases once they exist and the placed ones until then.
