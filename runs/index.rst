@@ -308,3 +308,13 @@ measured there.
      - 0
      - 0 markers after both levels' ECO routes; sign-off DRC passes
      - top 59,854 um2 of die, 5,657 um2 of cells
+   * - :doc:`gatesim_netlists`
+     - top with four engines
+     - bench on the release 1.0 build's routed netlists (b75ef06): latency 19 cycles on every engine, 2000 lines per 1,000
+       cycles, credits test passes
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured

@@ -98,6 +98,7 @@ shared the machine.
 | `make top-signoff` | The whole `signoff` run of the routed top |
 | `make signoff` | Every level to GDS, `signoff` on each, then the own checks (`scripts/signoff_all.sh`, hours) |
 | `make own-checks` | The four-state reset check, the SLVT share and the scan shift simulation of both levels |
+| `make check-gatesim-netlists` | The bench's latency, workload and credits tests on the routed top's netlist with the routed engine's netlist in all four places (Verilator, about half an hour) |
 | `make check-ir` | The static drop of both routed levels at the specified SRAM power, after their sign-off runs |
 | `make layout-checks` | Channels and utilization, the bus plan against the routed top, and flat timing |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels, with the pin order, into `build/handoff` |
