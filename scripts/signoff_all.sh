@@ -72,6 +72,8 @@ step scan make --no-print-directory check-scan SCAN_DATABASE=build/dcu_engine/fi
 step channels make --no-print-directory check-channels
 step bus-plan make --no-print-directory check-bus-plan
 step flat-timing make --no-print-directory check-flat-timing
+step bus-plan-faults make --no-print-directory check-bus-plan-faults
+step gatesim-netlists make --no-print-directory check-gatesim-netlists GATESIM_JOBS=2
 [ -n "$top_signoff_job" ] && wait $top_signoff_job
 
 # Check the drop once both sign-off runs have written their power
