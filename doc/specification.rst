@@ -335,6 +335,12 @@ SS and FF only. All are rounded outward to 5 ps. The 10% leaves the top room to 
 earliest margin covers the engine's port registers moving against its mean arrival and the 4 to 6 ps by which flat timing
 reads hold worse than the engine alone.
 
+The ring inputs are the exception. Each engine's ``ring_in`` comes from the ring output of the engine before it (engine
+0's from the top's node), so the earliest time at that pin rests on the other engine's output delay and moves with the
+engine's own build: the rebuilt engine gave 98.0 ps at SS and 51.2 ps at FF at engine 2, where the release engine gave
+131.4 ps and 67.8 ps at the worst engine. Their earliest time therefore stays at the clean build's 35 ps at every corner,
+which the engine meets with at least 25 ps to spare.
+
 Note that the top captures the near engines' egress beats and credit up to 104.5 ps after the engine's mean clock edge at
 SS and 48.7 ps at FF. A single earliest time for both corners would have asked the engine for 45 ps more hold at FF than
 the top needs there.
@@ -422,14 +428,14 @@ the top needs there.
    * - ring in (input, ``ring_clk``)
      - ``ring_in_valid``, ``ring_in_data[*]``
      - func
-     - 115 / 85 / 55
+     - 35 / 35 / 35
      - 131.4 / 67.8 (near)
      - 880
      - 379.7 (far, SS)
    * -
      -
      - shift
-     - 115 / 85 / 55
+     - 35 / 35 / 35
      - 131.4 / 67.8 (near)
      - 1380
      - 379.7 (far, SS)

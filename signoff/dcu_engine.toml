@@ -57,7 +57,7 @@ load_ff = 5
 [[timing.port]]
 name = "ring_*"
 modes = ["func"]
-input_ns = [0.115, 0.88]
+input_ns = [0.035, 0.88]
 output_ns = [-0.015, 0.68]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
@@ -131,7 +131,7 @@ load_ff = 5
 [[timing.port]]
 name = "ring_*"
 modes = ["shift"]
-input_ns = [0.115, 1.38]
+input_ns = [0.035, 1.38]
 output_ns = [-0.015, 1.18]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5

@@ -7,14 +7,16 @@
 # captured outside as if it had that output delay. The figures come from the
 # routed top of release 1.0, with 10% of the period added to the latest time
 # and 15 ps (SS) or 10 ps (FF) taken off the earliest, and TT halfway between
-# (see the specification's partition budgets section).
+# (see the specification's partition budgets section). The ring inputs come
+# from the engine before in the ring, so their earliest time rests on that
+# engine's output delay, not on the top, and stays at 35 ps.
 set engine_budgets {
   in_beats    {input  core_clk {in_valid in_raw in_last in_poison in_data[*] in_slot[*]} {75 45 20 595} {75 50 25 1505}}
   in_credit   {output core_clk {in_credit} {-90 -70 -45 230} {-90 -70 -50 1140}}
   eg_beats    {output core_clk {eg_valid eg_last eg_poison eg_data[*]} {-120 -90 -60 390} {-120 -95 -65 1300}}
   eg_credit   {input  core_clk {eg_credit} {160 115 70 555} {160 115 75 1465}}
   core_rst_n  {input  core_clk {core_rst_n} {90 60 35 440} {90 65 40 1350}}
-  ring_in     {input  ring_clk {ring_in_valid ring_in_data[*]} {115 85 55 880} {115 85 55 1380}}
+  ring_in     {input  ring_clk {ring_in_valid ring_in_data[*]} {35 35 35 880} {35 35 35 1380}}
   ring_out    {output ring_clk {ring_out_valid ring_out_data[*]} {-25 -20 -15 680} {-25 -20 -15 1180}}
   ring_rst_n  {input  ring_clk {ring_rst_n} {90 60 35 785} {90 60 35 1285}}
   scan_in     {input  core_clk {scan_in[0] scan_in[1] scan_in[2] scan_in[3]} {85 55 30 605} {85 60 35 4335}}
