@@ -318,3 +318,13 @@ measured there.
      - not run
      - not run
      - not measured
+   * - :doc:`partition_budgets`
+     - engine, flat
+     - engine rebuilt from synthesis on per-corner port budgets (bde309c table), SIGNOFF PASS; flat timing with the release
+       1.0 top passes at SS and FF in both modes
+     - engine +43.2 (sign-off); flat +12.0
+     - 0.0
+     - engine +10.0 (sign-off); flat +6.4 (FF)
+     - 0
+     - 0 markers after the engine's ECO route
+     - engine 4,012 um2 of cells

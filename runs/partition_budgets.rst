@@ -56,4 +56,69 @@ at FF missed by 1.9 ps at ``in_data[128]`` (40 endpoints, 34 ps in all), where f
 group. Sign-off reads the port flops' hold about 5 ps below the flow's libraries at FF, so the engine's ECO now keeps the
 ports 5 ps further from their budget while it repairs hold.
 
-ENGINE_REBUILD_RESULTS
+Engine rebuilt on the new table
+-------------------------------
+
+``make engine-final engine-views`` and ``make engine-signoff`` ran in a clean clone with an empty build folder, at commit
+ae4fb12 with the ECO change of 0f96c84 (the clone took it before the ECO stage ran). The ECO route was killed once for
+lack of memory while the top's ECO route and a gate-level build shared the machine, and ran again from the saved ECO
+database, where it needed three attempts (DRT-1231 on four scan pins). The sign-off configuration and the table changed
+once more afterwards (the ring inputs, below), and ``signoff run --only timing`` was run again on the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 engine
+     - Rebuilt engine
+   * - Sign-off
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF PASS, 28 passed
+   * - Setup, func SS
+     - +42.3 ps
+     - +43.2 ps (``in_data[179]``)
+   * - Hold, worst corner and mode
+     - +4.4 ps
+     - +10.0 ps (``eg_data[218]``, shift FF)
+   * - Hold buffers (tree, route, ECO)
+     - 1,388, 2,175, 339
+     - 1,722, 2,112, 22
+   * - Static drop, sign-off and ``make check-ir-engine``
+     - 0.425%
+     - 0.484% (limit 0.5%), at ``clkbuf_4_6_0_core_clk_regs``
+   * - Power on the workload
+     - 68.9 mW
+     - 68.9 mW
+
+The drop moved closer to its limit, to 3.39 mV of the 3.5 mV allowed, with the clock buffers placed anew. It is now the
+engine's thinnest figure.
+
+Flat timing of the rebuilt engine in the release 1.0 top, with the derived table, failed on one group:
+
+.. code-block:: text
+
+   flat: func SS group ring_in        u_engine2  early      115.0      98.0     -17.0  u_engine2/ring_in_valid  MISS
+   flat: func FF group ring_in        u_engine2  early       55.0      51.2      -3.8  u_engine2/ring_in_valid  MISS
+
+An engine's ``ring_in`` is driven by the ring output of the engine before it, so the top's figure there follows that
+engine's own output delay, which the rebuild shortened. The ring inputs' earliest time was therefore put back to the
+clean build's 35 ps at every corner (commit bde309c), which the engine alone meets with 29.1 ps at SS and 25.0 ps at
+FF. With it, flat timing passes:
+
+.. code-block:: text
+
+   flat: func   FF          228.2        0.0        6.4        0.0     4464      0      0      5.8  PASS
+   flat: func   SS           12.0        0.0       27.2        0.0     4464      0      0     12.5  PASS
+   flat: shift  FF         6684.1        0.0        6.4        0.0     4464      0      0      5.8  PASS
+   flat: shift  SS         6452.6        0.0       27.2        0.0     4464      0      0     11.9  PASS
+
+Sign-off timing of the rebuilt engine with that table passes every item (setup +43.2 ps, hold +10.0 ps).
+
+What was not run
+----------------
+
+The top has not been built on the rebuilt engine's views. The flat runs above put the rebuilt engine into the release 1.0
+top, which was placed and repaired against the old engine's views, so its margins at FF (5.8 ps at ``eg_data[12]`` of
+engine 0 in shift mode) are those of a mixed build. The TT column is halfway between SS and FF and is not timed flat. The
+ring output and ring input budgets are not derived as one link budget between two engines, so a later engine build can
+move the ring inputs' figure again.
