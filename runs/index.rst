@@ -328,3 +328,13 @@ measured there.
      - 0
      - 0 markers after the engine's ECO route
      - engine 4,012 um2 of cells
+   * - :doc:`top_slew_margin`
+     - top
+     - ECO, ECO route, finish and sign-off again on the release 1.0 routed top, drivers sized at 70% of the slew limit:
+       SIGNOFF OPEN on one slew pin (0.322 ns, an engine output's net)
+     - +12.0 (sign-off)
+     - 0.0
+     - +6.5 (sign-off, FF)
+     - 0
+     - 0 markers after the ECO route
+     - top 5,662 um2 of cells
