@@ -24,33 +24,44 @@ limit, and its sign-off configuration from a7d8097 and b75ef06 (pending rows onl
 which commit. The top's sign-off was run twice, since its first run found no failure under a clock-slew row that
 was listed from a short STA session and stopped, so that the row could be removed.
 
+Since release 1.0, main has changed the flow and the checks, and the new figures come from partial runs, not from a
+clean `make signoff`. The top's ECO now sizes every driver above 70% of the slew limit; run again on the release build's
+routed top, it leaves one pin over the limit (0.322 ns, the strip end of an engine output's net) instead of four
+([top_slew_margin](runs/top_slew_margin.rst)). The bus plan now counts split clock gates and the DR-19 credit gate as
+station registers and lets engine 1's inputs run partly over engine 3, and passes 30 of 30 items on both routed tops.
+The engine's port budgets give the earliest time per corner; flat timing passes with them at SS and FF in both modes,
+and the engine, rebuilt on them, gives SIGNOFF PASS with setup +43.2 ps and hold +10.0 ps
+([partition_budgets](runs/partition_budgets.rst)). The bench on the routed top's netlist with the four engine netlists
+passes ([gatesim_netlists](runs/gatesim_netlists.rst)). The engine's SDC now loads its outputs with 45 fF (commit
+16dc72e) for the last slew pin, and no top has been built on that engine yet.
+
 ## Targets and measured results
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
 | Setup, engine (placed, ideal clocks) | WNS at least -44 ps at placement | +122.2 ps | [engine_place](runs/engine_place.rst) |
-| Setup, engine (routed, sign-off, func SS) | 0 ps | +42.3 ps (release build, commit b75ef06) | [release_1_0](runs/release_1_0.rst) |
-| Hold, engine (routed, sign-off, FF and shift) | 0 ps | +4.4 ps, worst of both modes and corners (release build) | [release_1_0](runs/release_1_0.rst) |
+| Setup, engine (routed, sign-off, func SS) | 0 ps | +42.3 ps (release build, commit b75ef06); +43.2 ps rebuilt on the per-corner budgets (commit 0f96c84) | [release_1_0](runs/release_1_0.rst), [partition_budgets](runs/partition_budgets.rst) |
+| Hold, engine (routed, sign-off, FF and shift) | 0 ps | +4.4 ps (release build); +10.0 ps rebuilt (commit 0f96c84) | [release_1_0](runs/release_1_0.rst), [partition_budgets](runs/partition_budgets.rst) |
 | Setup, top (routed, sign-off, func SS) | 0 ps | +12.0 ps (release build) | [release_1_0](runs/release_1_0.rst) |
 | Hold, top (routed, sign-off, FF) | 0 ps | +6.4 ps, both modes (release build) | [release_1_0](runs/release_1_0.rst) |
-| Hold and setup, flat (routed, SS and FF) | 0 ps, every boundary check within the engine's budget | setup +12.0 ps at SS, hold +6.4 ps at FF, both modes; boundary checks outside the early budgets by up to 32.5 ps (func) and 54.5 ps (shift) at SS (listed) | [release_1_0](runs/release_1_0.rst) |
-| Slew | 0.32 ns | engine no pin over; top 4 pins over at SS, worst 0.369 ns (listed) | [release_1_0](runs/release_1_0.rst) |
+| Hold and setup, flat (routed, SS and FF) | 0 ps, every boundary check within the engine's budget | setup +12.0 ps at SS, hold +6.4 ps at FF, both modes; with the per-corner budgets (commit bde309c) every boundary check within its budget, by at least 10.2 ps on the release layouts and 5.8 ps with the rebuilt engine in the release top | [partition_budgets](runs/partition_budgets.rst) |
+| Slew | 0.32 ns | engine no pin over; top 4 pins over at SS in release 1.0, worst 0.369 ns; 1 pin, 0.322 ns, after the ECO of commit 1e2d5c5 on the same routed top (listed) | [top_slew_margin](runs/top_slew_margin.rst) |
 | SLVT share | at most 28% of cells | engine 17.1%, top 16.4% (both routed) | [release_1_0](runs/release_1_0.rst) |
 | Engine utilization | 52% at its floorplan | 52.0% | [release_1_0](runs/release_1_0.rst) |
 | Channels between engines | at most 12 um | 2.136 um (columns), 4.320 um (rows) | [release_1_0](runs/release_1_0.rst) |
-| Static IR drop, engine | 0.5% | 0.425% in sign-off's analysis and at the specified SRAM power (estimates) | [release_1_0](runs/release_1_0.rst) |
+| Static IR drop, engine | 0.5% | 0.425% in release 1.0, 0.484% rebuilt (commit 0f96c84), in sign-off's analysis and at the specified SRAM power (estimates) | [partition_budgets](runs/partition_budgets.rst) |
 | Static IR drop, top grid | 2.5% | 2.425% in sign-off's analysis at 327.4 mW; 1.370% at the specified SRAM power (estimates) | [release_1_0](runs/release_1_0.rst) |
 | DRC, LVS | no error | pass at both levels (sign-off's DRC samples its windows; LVS traced to the pins) | [release_1_0](runs/release_1_0.rst) |
-| Bus plan against the routed top | match | 25 of 30 items pass; the egress stations (credit gate, split clock gates) and engine 1's input layers fail (listed) | [release_1_0](runs/release_1_0.rst) |
-| Latency, every engine | at most 22 cycles | 19 cycles on the RTL and on the routed top's netlist (engines as RTL there), and on the routed engine's netlist | [release_1_0](runs/release_1_0.rst) |
-| Throughput | W/4 = 2 lines a cycle | 2,000 lines per 1,000 cycles (100%), on the RTL and on the routed top's netlist | [release_1_0](runs/release_1_0.rst) |
+| Bus plan against the routed top | match | 30 of 30 items with the corrected plan and check (commit 60055c4), on the release 1.0 top and after the new ECO | [top_slew_margin](runs/top_slew_margin.rst) |
+| Latency, every engine | at most 22 cycles | 19 cycles on the RTL, on the routed engine's netlist, and on the routed top's netlist with the four engine netlists (release build) | [gatesim_netlists](runs/gatesim_netlists.rst) |
+| Throughput | W/4 = 2 lines a cycle | 2,000 lines per 1,000 cycles (100%), on the RTL and on the routed top's netlist with the four engine netlists | [gatesim_netlists](runs/gatesim_netlists.rst) |
 | Engine cells | 22,000 planned | 24,624 (W = 8) | [trial_synthesis](runs/trial_synthesis.rst) |
 | Top cells | 14,000 planned | 23,372 after synthesis (release build) | [release_1_0](runs/release_1_0.rst) |
 | Coverage of the RTL | 90% of lines and branches | 100% of lines and branches | [bench_rtl](runs/bench_rtl.rst) |
 | Mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 17 of 20 (survivors 3, 91, 100, 108); engine 27 of 30, 17 of 20 (survivors 1, 4, 23; 91, 97, 103), at the current RTL | [bench_rtl](runs/bench_rtl.rst) |
 | Scan shift | every chain of both levels | pass, both levels routed | [release_1_0](runs/release_1_0.rst) |
 | Four-state reset | no unknown control output | pass, RTL and routed netlists | [release_1_0](runs/release_1_0.rst) |
-| Sign-off | SIGNOFF PASS at every level | engine SIGNOFF PASS (also with `--release`); top SIGNOFF OPEN on slew alone, release 1.0 build | [release_1_0](runs/release_1_0.rst) |
+| Sign-off | SIGNOFF PASS at every level | release 1.0: engine SIGNOFF PASS (also with `--release`), top SIGNOFF OPEN on slew alone; since: engine SIGNOFF PASS rebuilt, top SIGNOFF OPEN on one slew pin | [release_1_0](runs/release_1_0.rst), [top_slew_margin](runs/top_slew_margin.rst) |
 
 Figures that include the SRAMs rest on their typical-only views and are estimates. The die is 182.304 x 328.320 um
 (59,854 um2), with engines of 88.992 x 127.980 um.
@@ -62,7 +73,7 @@ The project needs these installed tools, and copies none of their files:
 | Tool | Used for |
 |---|---|
 | `signoff` | The project's sign-off. Only SIGNOFF PASS at every level signs the design off. |
-| Verilator 5 | The testbench, through `signoff` |
+| Verilator 5 | The testbench, through `signoff` and in the bench on the routed netlists (`make check-gatesim-netlists`) |
 | Yosys with `read_slang`, OpenROAD-flow-scripts | Synthesis |
 | OpenROAD and OpenSTA | Floorplan, power grid, scan, placement, timing |
 | Icarus Verilog 13 | The four-state reset check and the scan shift simulation |
