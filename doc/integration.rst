@@ -361,10 +361,7 @@ the power (69.8 of each engine's 88.7 mW on the workload) and their Liberty powe
 Open misses
 -----------
 
-These misses are open in sign-off or in the project's own checks, and each stands as a row in ``signoff/pending``. The
-figures are those of the last clean build (commit dafed39). The engine has since been built again with derived port
-budgets, a shorter tree, a denser grid over its FIFO files and a post-route ECO, and its sign-off no longer lists a miss,
-but the top has not yet been signed off on that engine.
+The block is not signed off. Each miss below stands as a row in ``signoff/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -373,31 +370,13 @@ but the top has not yet been signed off on that engine.
      - Check
      - Miss
    * - ``dcu_top``
-     - Setup, ``func`` at SS
-     - -74.5 ps, 248 of 19,202 endpoints, from ``rsp0_tag[6]`` to ``u_rsp0/lookup_upper[11]``
-   * - ``dcu_top``
-     - Hold at FF, both modes
-     - -4.9 ps, 17 endpoints, at the distributor's bus registers for engine 1
-   * - ``dcu_top``
-     - Slew
-     - 476 pins over 0.32 ns at SS (113 at TT, 90 at FF), worst 0.539 ns at ``u_distributor/_2116_/Y``
-   * - ``dcu_top``
-     - Clock slew
-     - 70.3 ps against 60 ps at TT at the clock pin of ``u_reset/engine_ring_rst_n[1]``
-   * - ``dcu_top``
-     - Static drop
-     - 3.97% against 2.5% in sign-off's analysis, at the far engines' supply pins, 1.72% at the specified register-file
-       power
-   * - ``dcu_top``
-     - Bus plan
-     - 11 of 30 items fail, all on layers: the far engines' buses turn on M2 to M6 inside the near engines' north edges,
-       and the strip buses use M7 near their pins
-   * - Whole block
-     - Flat timing
-     - Setup -74.5 ps at SS and hold -4.9 ps at FF as at sign-off, hold -2.8 ps at FF at the reorder buffer's register
-       files inside engines 1 and 2, and 359 boundary checks at SS where the top needs an engine output later than the
-       engine's constraints promise, by up to 59.4 ps
+     - Slew at SS
+     - One pin at 0.322 ns against 0.32 ns, ``wire12605/A`` in the strip, at the end of a far engine's egress net
+       (``u_engine1/eg_data[165]``), on the release 1.0 top after the ECO with sized bus drivers
+       (``runs/top_slew_margin.rst``)
 
-The setup and hold misses lie within the block, on its share of each path. The flat boundary misses mean that the
-engines' output hold budgets do not hold at the top, so time the block flat, with the engine's views, before you sign off
-the chip.
+The engine's outputs are now constrained for 45 fF and 250 ps so that its drivers carry the far engines' top wire, and the
+engine meets its sign-off on the per-corner port budgets. No top has yet been built on that engine, so the figures of the
+top above come from the release 1.0 engine. Flat timing passes at SS and FF in both modes on the release 1.0 layouts and
+with the rebuilt engine placed in the release 1.0 top (``runs/partition_budgets.rst``). Time the block flat with the
+engine's views before you sign off the chip.
