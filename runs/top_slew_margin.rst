@@ -75,5 +75,21 @@ blocked pins kept, was clean on its first attempt in 79 min with a peak of 42.8 
      - 30 of 30 with the corrected plan
      - 30 of 30
 
+The own checks on this top, with the checks and the port budget table of commit c96bb3b: the bus plan passes 30 of 30
+items, the drop at the specified register-file power is 1.370% (limit 2.5%, as in release 1.0), and flat timing with the
+release 1.0 engine passes at SS and FF in both modes:
+
+.. code-block:: text
+
+   flat: func   FF          228.3        0.0        6.5        0.0     4464      0      0      0.4  PASS
+   flat: func   SS           12.0        0.0       27.1        0.0     4464      0      0      5.9  PASS
+   flat: shift  FF         6702.3        0.0        6.5        0.0     4464      0      0      0.7  PASS
+   flat: shift  SS         6507.6        0.0       27.1        0.0     4464      0      0      5.9  PASS
+
+The thinnest boundary check is ``eg_beats`` of engine 0 at FF, -59.6 ps against the budget's -60 ps, 11 ps earlier than on
+the release top. A first flat run here read hold at -17.7 ps at FF, because the build folder had been copied with new
+dates and the check, which picks its sources by date, estimated the engine's parasitics from placement (its log says
+so). The run above had the engine's sign-off SPEF dated after its database again.
+
 Worst slew at FF is now 0.310 ns at ``u_node/u_bridge/u_ack_sync/stage[1]$_DFF_P_/SE``, and the ECO route's peak memory
 leaves about 4 GB of the machine's 47 GB, so nothing else may run beside it.
