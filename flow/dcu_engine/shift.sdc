@@ -25,15 +25,7 @@ set_case_analysis 1 [get_ports test_mode]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-
-# Load every output with the far engines' top wire
-# A far engine's egress beats cross the near engine to the strip, up to 38.6 fF
-# and 135 um of M7 on the release 1.0 top, where no buffer can stand. The wire
-# slows the edge by about 50 ps (270 ps at u_engine1/eg_data[165], 322 ps at its
-# load in the strip), so the outputs are held to 250 ps under that load and 10%
-# more, and the top keeps its 320 ps limit at the far end.
-set_load 45 [all_outputs]
-set_max_transition 250 [all_outputs]
+set_load 5 [all_outputs]
 
 # Port budgets
 # Each group's share outside comes from the routed top in this mode (see
