@@ -375,8 +375,7 @@ The block is not signed off. Each miss below stands as a row in ``signoff/pendin
        (``u_engine1/eg_data[165]``), on the release 1.0 top after the ECO with sized bus drivers
        (``runs/top_slew_margin.rst``)
 
-The engine's outputs are now constrained for 45 fF and 250 ps so that its drivers carry the far engines' top wire, and the
-engine meets its sign-off on the per-corner port budgets. No top has yet been built on that engine, so the figures of the
-top above come from the release 1.0 engine. Flat timing passes at SS and FF in both modes on the release 1.0 layouts and
+The engine, rebuilt on the per-corner port budgets, meets its sign-off, but no top has yet been built on it, so the
+figures of the top above come from the release 1.0 engine. Flat timing passes at SS and FF in both modes on the release 1.0 layouts and
 with the rebuilt engine placed in the release 1.0 top (``runs/partition_budgets.rst``). Time the block flat with the
 engine's views before you sign off the chip.

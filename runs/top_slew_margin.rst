@@ -35,8 +35,19 @@ INVx4) and changed 782 nets (245 before). ``flow/scripts/eco_route.sh`` now keep
 when the stage starts again on the same placed database, so the attempt after a killed run cleared both scan-enable pins
 at once.
 
-The engine's SDC now loads every output with 45 fF and holds it to 250 ps of slew (commit 16dc72e), for the fourth pin.
-That change needs the engine and the top built again and has not been through the top yet.
+For the fourth pin, the engine's SDC was given 45 fF on every output and a 250 ps slew limit on the egress, credit and
+ring outputs (commits 16dc72e and 1da087e), and the engine was built again from its floorplan. Its repair sized up the
+output buffers and the engine met timing and slew (setup +49.1 ps, hold +10.4 ps, 69.99 mW), but sign-off's drop failed:
+
+.. code-block:: text
+
+   FAIL  ir           0 of 2 items passed, 386 s
+           fail drop/VDD: 0.69057 % (at most 0.5), 4.83 mV at place848 (9.288, 2.97)
+           fail drop/VSS: 0.84729 % (at most 0.5), 5.93 mV at place850 (8.964, 2.7)
+
+The larger buffers stand in the pin rows at the south edge, under the last strap of the engine's grid, so the change was
+taken out again (72c44ea). The pin stays open. A fix needs the output buffers fed better at the south edge, or fewer of
+them upsized (only the far copies' egress nets need it), and was not tried in this run.
 
 Run
 ---

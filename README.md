@@ -32,8 +32,8 @@ station registers and lets engine 1's inputs run partly over engine 3, and passe
 The engine's port budgets give the earliest time per corner; flat timing passes with them at SS and FF in both modes,
 and the engine, rebuilt on them, gives SIGNOFF PASS with setup +43.2 ps and hold +10.0 ps
 ([partition_budgets](runs/partition_budgets.rst)). The bench on the routed top's netlist with the four engine netlists
-passes ([gatesim_netlists](runs/gatesim_netlists.rst)). The engine's SDC now loads its outputs with 45 fF (commit
-16dc72e) for the last slew pin, and no top has been built on that engine yet.
+passes ([gatesim_netlists](runs/gatesim_netlists.rst)). An attempt to close the last slew pin in the engine, with
+its outputs constrained for the far engines' wire, raised the engine's drop to 0.85% and was taken out again.
 
 ## Targets and measured results
 
