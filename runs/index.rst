@@ -338,3 +338,23 @@ measured there.
      - 0
      - 0 markers after the ECO route
      - top 5,662 um2 of cells
+   * - :doc:`signoff_deef0c6`
+     - engine, top
+     - ``make signoff`` from a clean checkout at deef0c6, stopped in the top's ECO route (not converging, 120
+       violations): engine SIGNOFF PASS, also with ``--release`` (29 passed); top not signed off
+     - engine +43.2 (sign-off); top +21.2 (ECO, extracted)
+     - 0.0
+     - engine +10.0; top +6.4 (ECO, FF)
+     - 0
+     - engine 0 markers; top 120 violations left when stopped
+     - engine 4,012 um2 of cells
+   * - :doc:`engine_output_drive`
+     - engine, top re-timed
+     - engine with BUFx4 output buffers, from synthesis at four threads: SIGNOFF PASS; the re-run top timed with its
+       views has no slew pin over (worst 288.8 ps)
+     - engine +40.2 (sign-off)
+     - 0.0
+     - engine +10.3 (sign-off)
+     - 0
+     - 0 markers after the engine's ECO route
+     - engine 4,021 um2 of cells

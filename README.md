@@ -35,6 +35,13 @@ and the engine, rebuilt on them, gives SIGNOFF PASS with setup +43.2 ps and hold
 passes ([gatesim_netlists](runs/gatesim_netlists.rst)). An attempt to close the last slew pin in the engine, with
 its outputs constrained for the far engines' wire, raised the engine's drop to 0.85% and was taken out again.
 
+A clean `make signoff` at deef0c6 ([signoff_deef0c6](runs/signoff_deef0c6.rst)) gave the engine SIGNOFF PASS, also
+under the release bars (29 passed), but was stopped in the top's ECO route, which stayed at 120 violations for sixteen
+iterations; the top has no sign-off from it. Main now gives the engine's outputs BUFx4 buffers instead of BUFx2: built
+that way (four threads), the engine gives SIGNOFF PASS with setup +40.2 ps, hold +10.3 ps and a drop of 0.387%, and the
+re-run top timed with its views has no pin over the slew limit (worst 288.8 ps); the top has not been built with it
+([engine_output_drive](runs/engine_output_drive.rst)).
+
 ## Targets and measured results
 
 | Target | Bar | Measured | Run |
