@@ -38,13 +38,15 @@ foreach pin $blocked {
 
 # Route in detail
 # The router's output is kept to find the pin, since the log file lags behind.
-# Exit code 3 asks the stage for another attempt.
+# Exit code 3 asks the stage for another attempt. Every fifth iteration writes
+# its markers beside the final report, so a route that stops converging shows
+# where its markers stay while it still runs.
 set_routing_layers -signal $::env(ECO_SIGNAL_LAYERS) -clock $::env(ECO_CLOCK_LAYERS)
 set drc_report $reports/eco_drc.rpt
 file delete $drc_report
 utl::teeStringBegin
 set failed [catch {
-  detailed_route -output_drc $drc_report -output_maze $stage_dir/logs/eco_maze.log -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $drc_report -output_maze $stage_dir/logs/eco_maze.log -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
 } message]
 set output [utl::teeStringEnd]
 if {$failed} {
