@@ -105,91 +105,17 @@ global_route_engines_as_pads -start_incremental
 repair_design -slew_margin 10 -verbose
 
 # Size up the drivers of nets near the slew limit
-# repair_design leaves the inverters that drive the far engines' input buses as
-# they are. Each drives one engine pin 130 to 180 um away across the near
-# engine, where no buffer can stand, so the driver is made stronger, a size at a
-# time. The bar is 70% of the limit, not the limit: the ECO route lays changed
+# The bar is 70% of the limit, not the limit: the ECO route lays changed
 # nets again, and a bus net that gains a changed neighbour on the next M7 track
 # along its whole length gains its coupling. In the release 1.0 build,
 # in_data[642] went from 26.2 to 36.5 fF (+39%) that way with its wire
 # unchanged, and its driver's slew from 241 to 327 ps (+36%) against 320 ps.
-# A net's slew is the largest at any of its pins on standard cells (the
-# engines' and register files' pins have no slew limit), and its driver is sized.
-set ladders {
-  {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
-  {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f}
-}
+# The global-route stage has sized most of these drivers already, so that few
+# bus nets over the near engines are laid again here (slew_sizing.tcl).
+source [file join [file dirname [info script]] slew_sizing.tcl]
 set slew_bar_share 0.7
-proc slew_limit {report} {
-  report_check_types -max_slew -no_line_splits > $report
-  set channel [open $report]
-  set text [read $channel]
-  close $channel
-  if {![regexp -line {^\S+\s+([0-9.]+)\s+[0-9.]+\s+-?[0-9.]+ \((MET|VIOLATED)\)} $text -> limit]} {
-    utl::error FLW 94 "no slew limit in $report"
-  }
-  return $limit
-}
-proc nets_near_slew_limit {bar} {
-  set worst [dict create]
-  foreach pin [get_pins *] {
-    set slew [get_property $pin slew_max]
-    if {$slew eq "" || $slew <= $bar} continue
-    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} continue
-    set name [get_full_name $net]
-    if {![dict exists $worst $name] || [dict get $worst $name] < $slew} {
-      dict set worst $name $slew
-    }
-  }
-  set drivers {}
-  set from_blocks 0
-  dict for {name slew} $worst {
-    foreach pin [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"] {
-      set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
-      if {$inst eq "NULL"} continue
-      if {[[$inst getMaster] isBlock]} {
-        incr from_blocks
-      } else {
-        lappend drivers [list $inst $slew $name]
-      }
-    }
-  }
-  puts "eco: [llength $drivers] nets over the bar from cells, $from_blocks from the engines' outputs"
-  return $drivers
-}
 set slew_bar [expr {$slew_bar_share * [slew_limit $reports/eco_slew_limit.rpt]}]
-puts [format "eco: drivers of nets over %.1f ps of slew are sized up" $slew_bar]
-for {set round 1} {$round <= 4} {incr round} {
-  puts "eco: sizing round $round"
-  set drivers [nets_near_slew_limit $slew_bar]
-  set sized 0
-  foreach item $drivers {
-    lassign $item inst slew net
-    set master_name [[$inst getMaster] getName]
-    set larger ""
-    if {[regexp {^([A-Za-z0-9]+)_ASAP7_75t_(\w+)$} $master_name -> size flavour]} {
-      foreach ladder $ladders {
-        set index [lsearch -exact $ladder $size]
-        if {$index >= 0 && $index < [llength $ladder] - 1} {
-          set larger [lindex $ladder [expr {$index + 1}]]_ASAP7_75t_$flavour
-        }
-      }
-    }
-    set master [expr {$larger eq "" ? "NULL" : [[ord::get_db] findMaster $larger]}]
-    if {$master eq "NULL"} {
-      puts [format "eco: %s %s stays, %.1f ps on %s, no larger cell of its kind" \
-        [$inst getName] $master_name $slew $net]
-      continue
-    }
-    puts [format "eco: %s %s -> %s, %.1f ps on %s" [$inst getName] $master_name $larger $slew $net]
-    $inst swapMaster $master
-    incr sized
-  }
-  if {$sized == 0} break
-}
+size_slew_drivers eco $slew_bar
 report_slew_misses "after sizing" $reports/eco_slew_sizing.rpt
 
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap -verbose

@@ -117,6 +117,32 @@ proc legalize_and_route {step} {
 # build's layout and cost 12 ps of setup, so the margin here is 20% and the ECO
 # stage repairs what is left on the extracted wires.
 repair_design -slew_margin 20
+
+# Size the drivers of the engines' input nets on the estimate
+# The ECO sized 269 drivers of the far engines' input buses (slew over 70% of
+# the limit on the extracted wires), where this stage's estimate, with the
+# corrected capacitance, read 0.69 to 1.53 times the extracted slew (the M7 bus
+# over the near engine couples to its neighbours along its whole length).
+# Laying those nets again after detailed routing put them on M7 tracks that
+# other bus nets held, and the ECO route stayed at 120 shorts on M6 and M7 at
+# the near engines' south edge for sixteen iterations. So their drivers are
+# sized here, before detailed routing, until the estimate is under 48% of the
+# limit: the ECO's bar of 70% times the lowest ratio, 0.69. Clock nets keep the
+# tree's cells.
+source [file join [file dirname [info script]] slew_sizing.tcl]
+set engine_input_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ne "dcu_engine"} continue
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set db_net [[ord::get_db_block] findNet [get_full_name $net]]
+    if {$db_net ne "NULL" && [$db_net getSigType] eq "CLOCK"} continue
+    lappend engine_input_nets $net
+  }
+}
+puts "route: [llength $engine_input_nets] nets into the engines' inputs"
+size_slew_drivers route [expr {0.48 * [slew_limit $reports/route_slew_limit.rpt]}] $engine_input_nets
 legalize_and_route repair_design
 
 set setup_margin 10

@@ -112,7 +112,7 @@ TOP_ROUTE_THREADS ?= 8
 TOP_DETAIL_THREADS ?= 14
 $(TOP_DIR)/7_cts.odb $(TOP_DIR)/8_global_route.odb: BACKEND_THREADS = $(TOP_ROUTE_THREADS)
 $(TOP_DIR)/9_route.odb $(TOP_DIR)/9_route.spef $(TOP_DIR)/9_eco_placed.odb $(TOP_DIR)/9_eco.odb: BACKEND_THREADS = $(TOP_DETAIL_THREADS)
-$(TOP_DIR)/8_global_route.odb $(TOP_DIR)/9_eco_placed.odb: flow/dcu_top/route_layers.tcl
+$(TOP_DIR)/8_global_route.odb $(TOP_DIR)/9_eco_placed.odb: flow/dcu_top/route_layers.tcl flow/dcu_top/slew_sizing.tcl
 $(TOP_DIR)/9_route.odb: $(TOP_DIR)/8_global_route.odb flow/dcu_top/route.tcl
 	$(call top_backend,9_route,flow/dcu_top/route.tcl,ROUTE_STEP=detail)
 
