@@ -370,12 +370,13 @@ The block is not signed off. Each miss below stands as a row in ``signoff/pendin
      - Check
      - Miss
    * - ``dcu_top``
-     - Slew at SS
-     - One pin at 0.322 ns against 0.32 ns, ``wire12605/A`` in the strip, at the end of a far engine's egress net
-       (``u_engine1/eg_data[165]``), on the release 1.0 top after the ECO with sized bus drivers
-       (``runs/top_slew_margin.rst``)
+     - Setup at SS, ``func``
+     - -15.1 ps on two endpoints of one top path, ``u_skid0/read_index[1]`` to
+       ``u_distributor/g_engine[1].bus_payload[235]``, in the clean build at 2c74643 (``runs/signoff_2c74643.rst``)
 
-The engine, rebuilt on the per-corner port budgets, meets its sign-off, but no top has yet been built on it, so the
-figures of the top above come from the release 1.0 engine. Flat timing passes at SS and FF in both modes on the release 1.0 layouts and
-with the rebuilt engine placed in the release 1.0 top (``runs/partition_budgets.rst``). Time the block flat with the
-engine's views before you sign off the chip.
+Flat timing on that build also finds six early boundary checks outside the engine's budgets (``ring_rst_n`` of engine
+0 by 23.6 ps at SS, the others by 0.4 to 7.0 ps), with flat hold met at both corners.
+
+The figures above come from the clean build at 2c74643, whose engine has BUFx4 output buffers and meets its sign-off
+(setup +40.2 ps, hold +10.3 ps, drop 0.387%). Time the block flat with the engine's views before you sign off the
+chip.

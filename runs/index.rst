@@ -358,3 +358,25 @@ measured there.
      - 0
      - 0 markers after the engine's ECO route
      - engine 4,021 um2 of cells
+   * - :doc:`eco_route_stall`
+     - top
+     - re-run of the stalled ECO route's third attempt to its second iteration, with a DRC report per iteration, and a
+       global route of the same build: the markers are shorts of re-laid far-engine bus bits on M7 and M6 at the near
+       engines' south edge; their drivers are now sized at global routing
+     - not timed
+     - not timed
+     - not timed
+     - not read
+     - 1,802 violations after iteration 1, 178 of them on M6 to M7
+     - not read
+   * - :doc:`signoff_2c74643`
+     - engine, top
+     - ``make signoff`` from a clean checkout at 2c74643 (started at beb997d, top rebuilt from global routing): engine
+       SIGNOFF PASS, also with ``--release`` (29 passed); top SIGNOFF FAIL on setup alone once the slew row is removed
+       (-15.1 ps, 2 endpoints, listed); flat timing fails on that path and six early budget checks
+     - engine +40.2; top -15.1 (sign-off)
+     - top -15.5
+     - engine +10.3; top +5.6 (sign-off, FF)
+     - 0
+     - 0 markers at both levels
+     - engine 4,021 um2, top 5,652 um2 of cells

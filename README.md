@@ -37,29 +37,40 @@ its outputs constrained for the far engines' wire, raised the engine's drop to 0
 
 A clean `make signoff` at deef0c6 ([signoff_deef0c6](runs/signoff_deef0c6.rst)) gave the engine SIGNOFF PASS, also
 under the release bars (29 passed), but was stopped in the top's ECO route, which stayed at 120 violations for sixteen
-iterations; the top has no sign-off from it. Main now gives the engine's outputs BUFx4 buffers instead of BUFx2: built
-that way (four threads), the engine gives SIGNOFF PASS with setup +40.2 ps, hold +10.3 ps and a drop of 0.387%, and the
-re-run top timed with its views has no pin over the slew limit (worst 288.8 ps); the top has not been built with it
-([engine_output_drive](runs/engine_output_drive.rst)).
+iterations: re-laid far-engine bus bits shorted on the full M7 tracks over the near engines
+([eco_route_stall](runs/eco_route_stall.rst)). Main now gives the engine's outputs BUFx4 buffers instead of BUFx2
+([engine_output_drive](runs/engine_output_drive.rst)) and sizes the drivers of the engines' input nets at global routing
+instead of in the ECO.
+
+The latest clean `make signoff`, at 2c74643 ([signoff_2c74643](runs/signoff_2c74643.rst)), gives the engine SIGNOFF
+PASS, also under the release bars (29 passed), with setup +40.2 ps, hold +10.3 ps and a drop of 0.387%. The top's ECO
+changed 43 nets (760 at deef0c6) and routed clean at its second attempt. The top gives SIGNOFF FAIL on setup alone:
+-15.1 ps at SS on two endpoints of one top path (skid 0's read index to a bus register of engine 1), which the flow's
+own extraction read at +16.5 ps; the row for it stands in `signoff/pending`, which makes the top SIGNOFF OPEN.
+No pin is over the slew limit at any corner, so the last slew row is removed. Hold is +5.6 ps, the drop 2.427%, and
+DRC, LVS, gate-level simulation, coverage and mutants pass. Of the own checks, the four-state reset, the SLVT share,
+scan shift, channels and utilization, the bus plan (30 of 30) and its fault cases pass; flat timing fails on that
+setup path and on six early boundary checks outside the engine's budgets (worst `ring_rst_n` of engine 0, -23.6 ps at
+SS), with flat hold met. The top's `--release` run was not made, since its sign-off fails.
 
 ## Targets and measured results
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
 | Setup, engine (placed, ideal clocks) | WNS at least -44 ps at placement | +122.2 ps | [engine_place](runs/engine_place.rst) |
-| Setup, engine (routed, sign-off, func SS) | 0 ps | +42.3 ps (release build, commit b75ef06); +43.2 ps rebuilt on the per-corner budgets (commit 0f96c84) | [release_1_0](runs/release_1_0.rst), [partition_budgets](runs/partition_budgets.rst) |
-| Hold, engine (routed, sign-off, FF and shift) | 0 ps | +4.4 ps (release build); +10.0 ps rebuilt (commit 0f96c84) | [release_1_0](runs/release_1_0.rst), [partition_budgets](runs/partition_budgets.rst) |
-| Setup, top (routed, sign-off, func SS) | 0 ps | +12.0 ps (release build) | [release_1_0](runs/release_1_0.rst) |
-| Hold, top (routed, sign-off, FF) | 0 ps | +6.4 ps, both modes (release build) | [release_1_0](runs/release_1_0.rst) |
-| Hold and setup, flat (routed, SS and FF) | 0 ps, every boundary check within the engine's budget | setup +12.0 ps at SS, hold +6.4 ps at FF, both modes; with the per-corner budgets (commit bde309c) every boundary check within its budget, by at least 10.2 ps on the release layouts and 5.8 ps with the rebuilt engine in the release top | [partition_budgets](runs/partition_budgets.rst) |
-| Slew | 0.32 ns | engine no pin over; top 4 pins over at SS in release 1.0, worst 0.369 ns; 1 pin, 0.322 ns, after the ECO of commit 1e2d5c5 on the same routed top (listed) | [top_slew_margin](runs/top_slew_margin.rst) |
+| Setup, engine (routed, sign-off, func SS) | 0 ps | +42.3 ps (release build, commit b75ef06); +43.2 ps rebuilt on the per-corner budgets (commit 0f96c84); +40.2 ps in the clean build at 2c74643 | [release_1_0](runs/release_1_0.rst), [partition_budgets](runs/partition_budgets.rst), [signoff_2c74643](runs/signoff_2c74643.rst) |
+| Hold, engine (routed, sign-off, FF and shift) | 0 ps | +4.4 ps (release build); +10.0 ps rebuilt (commit 0f96c84); +10.3 ps at 2c74643 | [release_1_0](runs/release_1_0.rst), [partition_budgets](runs/partition_budgets.rst), [signoff_2c74643](runs/signoff_2c74643.rst) |
+| Setup, top (routed, sign-off, func SS) | 0 ps | +12.0 ps (release build); -15.1 ps at 2c74643, 2 endpoints of one top path (listed) | [release_1_0](runs/release_1_0.rst), [signoff_2c74643](runs/signoff_2c74643.rst) |
+| Hold, top (routed, sign-off, FF) | 0 ps | +6.4 ps, both modes (release build); +5.6 ps at 2c74643 | [release_1_0](runs/release_1_0.rst), [signoff_2c74643](runs/signoff_2c74643.rst) |
+| Hold and setup, flat (routed, SS and FF) | 0 ps, every boundary check within the engine's budget | setup +12.0 ps at SS, hold +6.4 ps at FF, both modes; with the per-corner budgets (commit bde309c) every boundary check within its budget, by at least 10.2 ps on the release layouts and 5.8 ps with the rebuilt engine in the release top; at 2c74643 setup -15.1 ps at SS (the top path), hold +5.6 ps at FF, 6 early boundary checks outside the budget, worst -23.6 ps | [partition_budgets](runs/partition_budgets.rst), [signoff_2c74643](runs/signoff_2c74643.rst) |
+| Slew | 0.32 ns | engine no pin over; top 4 pins over at SS in release 1.0, worst 0.369 ns; 1 pin, 0.322 ns, after the ECO of commit 1e2d5c5 on the same routed top (listed); no pin over at either level at 2c74643 | [top_slew_margin](runs/top_slew_margin.rst), [signoff_2c74643](runs/signoff_2c74643.rst) |
 | SLVT share | at most 28% of cells | engine 17.1%, top 16.4% (both routed) | [release_1_0](runs/release_1_0.rst) |
 | Engine utilization | 52% at its floorplan | 52.0% | [release_1_0](runs/release_1_0.rst) |
 | Channels between engines | at most 12 um | 2.136 um (columns), 4.320 um (rows) | [release_1_0](runs/release_1_0.rst) |
-| Static IR drop, engine | 0.5% | 0.425% in release 1.0, 0.484% rebuilt (commit 0f96c84), in sign-off's analysis and at the specified SRAM power (estimates) | [partition_budgets](runs/partition_budgets.rst) |
-| Static IR drop, top grid | 2.5% | 2.425% in sign-off's analysis at 327.4 mW; 1.370% at the specified SRAM power (estimates) | [release_1_0](runs/release_1_0.rst) |
+| Static IR drop, engine | 0.5% | 0.425% in release 1.0, 0.484% rebuilt (commit 0f96c84), in sign-off's analysis and at the specified SRAM power (estimates); 0.387% at 2c74643 | [partition_budgets](runs/partition_budgets.rst), [signoff_2c74643](runs/signoff_2c74643.rst) |
+| Static IR drop, top grid | 2.5% | 2.425% in sign-off's analysis at 327.4 mW; 1.370% at the specified SRAM power (estimates); 2.427% at 2c74643 in sign-off's analysis | [release_1_0](runs/release_1_0.rst), [signoff_2c74643](runs/signoff_2c74643.rst) |
 | DRC, LVS | no error | pass at both levels (sign-off's DRC samples its windows; LVS traced to the pins) | [release_1_0](runs/release_1_0.rst) |
-| Bus plan against the routed top | match | 30 of 30 items with the corrected plan and check (commit 60055c4), on the release 1.0 top and after the new ECO | [top_slew_margin](runs/top_slew_margin.rst) |
+| Bus plan against the routed top | match | 30 of 30 items with the corrected plan and check (commit 60055c4), on the release 1.0 top and after the new ECO; 30 of 30 at 2c74643 | [top_slew_margin](runs/top_slew_margin.rst), [signoff_2c74643](runs/signoff_2c74643.rst) |
 | Latency, every engine | at most 22 cycles | 19 cycles on the RTL, on the routed engine's netlist, and on the routed top's netlist with the four engine netlists (release build) | [gatesim_netlists](runs/gatesim_netlists.rst) |
 | Throughput | W/4 = 2 lines a cycle | 2,000 lines per 1,000 cycles (100%), on the RTL and on the routed top's netlist with the four engine netlists | [gatesim_netlists](runs/gatesim_netlists.rst) |
 | Engine cells | 22,000 planned | 24,624 (W = 8) | [trial_synthesis](runs/trial_synthesis.rst) |
@@ -68,7 +79,7 @@ re-run top timed with its views has no pin over the slew limit (worst 288.8 ps);
 | Mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 17 of 20 (survivors 3, 91, 100, 108); engine 27 of 30, 17 of 20 (survivors 1, 4, 23; 91, 97, 103), at the current RTL | [bench_rtl](runs/bench_rtl.rst) |
 | Scan shift | every chain of both levels | pass, both levels routed | [release_1_0](runs/release_1_0.rst) |
 | Four-state reset | no unknown control output | pass, RTL and routed netlists | [release_1_0](runs/release_1_0.rst) |
-| Sign-off | SIGNOFF PASS at every level | release 1.0: engine SIGNOFF PASS (also with `--release`), top SIGNOFF OPEN on slew alone; since: engine SIGNOFF PASS rebuilt, top SIGNOFF OPEN on one slew pin | [release_1_0](runs/release_1_0.rst), [top_slew_margin](runs/top_slew_margin.rst) |
+| Sign-off | SIGNOFF PASS at every level | release 1.0: engine SIGNOFF PASS (also with `--release`), top SIGNOFF OPEN on slew alone; since: engine SIGNOFF PASS rebuilt, top SIGNOFF OPEN on one slew pin; at 2c74643: engine SIGNOFF PASS (also with `--release`), top SIGNOFF FAIL on setup (-15.1 ps) and on the slew row left with nothing under it; with that row removed and the setup row listed, OPEN on setup alone | [release_1_0](runs/release_1_0.rst), [top_slew_margin](runs/top_slew_margin.rst), [signoff_2c74643](runs/signoff_2c74643.rst) |
 
 Figures that include the SRAMs rest on their typical-only views and are estimates. The die is 182.304 x 328.320 um
 (59,854 um2), with engines of 88.992 x 127.980 um.
