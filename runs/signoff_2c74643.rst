@@ -114,6 +114,8 @@ Own checks
    pass  bus-plan (21 s)            30 passed, 0 failed
    FAIL  flat-timing (377 s)
    pass  bus-plan-faults (41 s)
+   pass  gatesim-netlists (1911 s)  latency 19 19 19 19 cycles (at most 22); workload 2000 lines per 1000 cycles; credits pass
+   pass  ir (110 s)                 engine 0.387% (at most 0.50%); top 1.490% (at most 2.50%), at the specified SRAM power
 
 Flat timing (``make check-flat-timing``):
 
@@ -137,3 +139,16 @@ at SS on the top path above. The early misses are the near engines' ring reset, 
 top paths arrive earlier than the engine's early budget leaves them (by up to 23.6 ps for ``ring_rst_n`` of engine 0);
 those budgets were derived on the release 1.0 layouts, and no hold check fails because of them. At FF, engine 3's
 ``in_credit`` output is also 2.6 ps outside its early budget, and engine 0's ``ring_rst_n`` 7.0 ps in both modes.
+
+The bench on the routed top's netlist with the routed engine's netlist in all four places (``make
+check-gatesim-netlists``) and the drop at the specified SRAM power (``make check-ir``, estimates) pass on this build.
+``make check-pin-order`` passes (1,685 pins in the planned order, both levels match ``doc/pin_order.csv``), and
+``make handoff`` wrote its 23 files in 2 min.
+
+What is open
+------------
+
+- Top setup at SS, -15.1 ps on one top path, listed in ``signoff/pending``. No ECO on sign-off's own parasitics has
+  run yet.
+- Flat timing: six early boundary checks outside the engine's budgets.
+- The top's ``signoff run --release`` was not run, since its sign-off fails.

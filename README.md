@@ -49,7 +49,9 @@ changed 43 nets (760 at deef0c6) and routed clean at its second attempt. The top
 own extraction read at +16.5 ps; the row for it stands in `signoff/pending`, which makes the top SIGNOFF OPEN.
 No pin is over the slew limit at any corner, so the last slew row is removed. Hold is +5.6 ps, the drop 2.427%, and
 DRC, LVS, gate-level simulation, coverage and mutants pass. Of the own checks, the four-state reset, the SLVT share,
-scan shift, channels and utilization, the bus plan (30 of 30) and its fault cases pass; flat timing fails on that
+scan shift, channels and utilization, the bus plan (30 of 30) and its fault cases, the bench on the routed netlists
+(19 cycles in every engine, 2,000 lines per 1,000 cycles) and the drop at the specified SRAM power (top 1.490%) pass;
+flat timing fails on that
 setup path and on six early boundary checks outside the engine's budgets (worst `ring_rst_n` of engine 0, -23.6 ps at
 SS), with flat hold met. The top's `--release` run was not made, since its sign-off fails.
 
@@ -71,8 +73,8 @@ SS), with flat hold met. The top's `--release` run was not made, since its sign-
 | Static IR drop, top grid | 2.5% | 2.425% in sign-off's analysis at 327.4 mW; 1.370% at the specified SRAM power (estimates); 2.427% at 2c74643 in sign-off's analysis | [release_1_0](runs/release_1_0.rst), [signoff_2c74643](runs/signoff_2c74643.rst) |
 | DRC, LVS | no error | pass at both levels (sign-off's DRC samples its windows; LVS traced to the pins) | [release_1_0](runs/release_1_0.rst) |
 | Bus plan against the routed top | match | 30 of 30 items with the corrected plan and check (commit 60055c4), on the release 1.0 top and after the new ECO; 30 of 30 at 2c74643 | [top_slew_margin](runs/top_slew_margin.rst), [signoff_2c74643](runs/signoff_2c74643.rst) |
-| Latency, every engine | at most 22 cycles | 19 cycles on the RTL, on the routed engine's netlist, and on the routed top's netlist with the four engine netlists (release build) | [gatesim_netlists](runs/gatesim_netlists.rst) |
-| Throughput | W/4 = 2 lines a cycle | 2,000 lines per 1,000 cycles (100%), on the RTL and on the routed top's netlist with the four engine netlists | [gatesim_netlists](runs/gatesim_netlists.rst) |
+| Latency, every engine | at most 22 cycles | 19 cycles on the RTL, on the routed engine's netlist, and on the routed top's netlist with the four engine netlists (release build); 19 cycles again at 2c74643 on the routed netlists | [gatesim_netlists](runs/gatesim_netlists.rst), [signoff_2c74643](runs/signoff_2c74643.rst) |
+| Throughput | W/4 = 2 lines a cycle | 2,000 lines per 1,000 cycles (100%), on the RTL and on the routed top's netlist with the four engine netlists; 2,000 lines per 1,000 cycles again at 2c74643 on the routed netlists | [gatesim_netlists](runs/gatesim_netlists.rst), [signoff_2c74643](runs/signoff_2c74643.rst) |
 | Engine cells | 22,000 planned | 24,624 (W = 8) | [trial_synthesis](runs/trial_synthesis.rst) |
 | Top cells | 14,000 planned | 23,372 after synthesis (release build) | [release_1_0](runs/release_1_0.rst) |
 | Coverage of the RTL | 90% of lines and branches | 100% of lines and branches | [bench_rtl](runs/bench_rtl.rst) |
