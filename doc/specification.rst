@@ -335,6 +335,15 @@ SS and FF only. All are rounded outward to 5 ps. The 10% leaves the top room to 
 earliest margin covers the engine's port registers moving against its mean arrival and the 4 to 6 ps by which flat timing
 reads hold worse than the engine alone.
 
+The routed top of the clean build at 2c74643 (``runs/signoff_2c74643.rst``) used less than some of these earliest times:
+flat timing found ``ring_rst_n`` of engine 0 at 66.4 ps at SS and 28.0 ps at FF against 90 and 35, ``scan_in[4]`` of
+engines 0 and 3, ``scan_en`` of engine 3 in shift mode and ``in_credit`` of engine 3 at FF outside their budgets by 0.4 to
+7.0 ps. Each earliest time that this build met by less than the margin above (15 ps at SS, 10 ps at FF) is set again from
+this build's figure by the same rule, and TT again halfway; the column "Routed earliest at 2c74643" gives the figures. No
+earliest time is raised and no latest time is changed, so that the engine keeps the hold margin that the release 1.0
+layouts asked for as well. The engine alone had 20.7 ps of hold at FF on ``ring_rst_n`` against its old budget, so the
+lowered budget of 15 ps leaves it 0.7 ps before the engine's hold repair, which then repairs it to its margin.
+
 The ring inputs are the exception. Each engine's ``ring_in`` comes from the ring output of the engine before it (engine
 0's from the top's node), so the earliest time at that pin rests on the other engine's output delay and moves with the
 engine's own build: the rebuilt engine gave 98.0 ps at SS and 51.2 ps at FF at engine 2, where the release engine gave
@@ -353,6 +362,7 @@ the top needs there.
      - Mode
      - Earliest SS / TT / FF (ps)
      - Routed earliest SS / FF (ps)
+     - Routed earliest at 2c74643 SS / FF (ps)
      - Latest (ps)
      - Routed latest (ps)
    * - in beats (input, ``core_clk``)
@@ -360,6 +370,7 @@ the top needs there.
      - func
      - 75 / 45 / 20
      - 93.6 / 33.3 (near)
+     - 96.0 / 48.5 (near)
      - 595
      - 501.2 (far, SS)
    * -
@@ -367,13 +378,15 @@ the top needs there.
      - shift
      - 75 / 50 / 25
      - 93.6 / 38.0 (near)
+     - 95.9 / 39.2 (near)
      - 1505
      - 501.2 (far, SS)
    * - in credit (output, ``core_clk``)
      - ``in_credit``
      - func
-     - -90 / -70 / -45
+     - -90 / -75 / -60
      - -72.5 / -32.7 (near)
+     - -70.8 / -47.6 (near)
      - 230
      - 136.7 (near, SS)
    * -
@@ -381,13 +394,15 @@ the top needs there.
      - shift
      - -90 / -70 / -50
      - -72.5 / -37.4 (near)
+     - -70.7 / -38.3 (near)
      - 1140
      - 136.7 (near, SS)
    * - eg beats (output, ``core_clk``)
      - ``eg_valid``, ``eg_last``, ``eg_poison``, ``eg_data[*]``
      - func
-     - -120 / -90 / -60
+     - -120 / -95 / -70
      - -104.5 / -48.7 (near)
+     - -104.8 / -58.0 (near)
      - 390
      - 297.9 (far, SS)
    * -
@@ -395,34 +410,39 @@ the top needs there.
      - shift
      - -120 / -95 / -65
      - -104.5 / -53.4 (near)
+     - -104.7 / -48.7 (near)
      - 1300
      - 297.9 (far, SS)
    * - eg credit (input, ``core_clk``)
      - ``eg_credit``
      - func
-     - 160 / 115 / 70
+     - 145 / 105 / 70
      - 177.4 / 83.8 (near)
+     - 160.4 / 86.1 (near)
      - 555
      - 465.0 (far, SS)
    * -
      -
      - shift
-     - 160 / 115 / 75
+     - 145 / 105 / 65
      - 177.4 / 88.4 (near)
+     - 160.3 / 76.8 (near)
      - 1465
      - 465.0 (far, SS)
    * - core rst n (input, ``core_clk``)
      - ``core_rst_n``
      - func
-     - 90 / 60 / 35
+     - 80 / 55 / 35
      - 107.2 / 47.5 (near)
+     - 98.6 / 54.7 (near)
      - 440
      - 347.3 (far, SS)
    * -
      -
      - shift
-     - 90 / 65 / 40
+     - 80 / 55 / 35
      - 107.2 / 52.2 (near)
+     - 98.4 / 45.4 (near)
      - 1350
      - 347.3 (far, SS)
    * - ring in (input, ``ring_clk``)
@@ -430,6 +450,7 @@ the top needs there.
      - func
      - 35 / 35 / 35
      - 131.4 / 67.8 (near)
+     - 83.1 / 47.0 (near)
      - 880
      - 379.7 (far, SS)
    * -
@@ -437,55 +458,63 @@ the top needs there.
      - shift
      - 35 / 35 / 35
      - 131.4 / 67.8 (near)
+     - 83.1 / 47.0 (near)
      - 1380
      - 379.7 (far, SS)
    * - ring out (output, ``ring_clk``)
      - ``ring_out_valid``, ``ring_out_data[*]``
      - func
-     - -25 / -20 / -15
+     - -35 / -25 / -15
      - -8.7 / -2.1 (near)
+     - -15.3 / -3.7 (near / far)
      - 680
      - 175.6 (near, SS)
    * -
      -
      - shift
-     - -25 / -20 / -15
+     - -35 / -25 / -15
      - -8.7 / -2.1 (near)
+     - -15.3 / -3.7 (near / far)
      - 1180
      - 175.6 (near, SS)
    * - ring rst n (input, ``ring_clk``)
      - ``ring_rst_n``
      - func
-     - 90 / 60 / 35
+     - 50 / 30 / 15
      - 106.3 / 48.3 (near)
+     - 66.4 / 28.0 (near)
      - 785
      - 280.3 (far, SS)
    * -
      -
      - shift
-     - 90 / 60 / 35
+     - 50 / 30 / 15
      - 106.3 / 48.3 (near)
+     - 66.4 / 28.0 (near)
      - 1285
      - 280.3 (far, SS)
    * - scan in (input, ``core_clk``)
      - ``scan_in[0]`` to ``scan_in[3]``
      - func
-     - 85 / 55 / 30
+     - 75 / 50 / 30
      - 100.9 / 41.1 (near)
+     - 93.0 / 49.5 (near)
      - 605
      - 512.1 (far, SS)
    * -
      -
      - shift
-     - 85 / 60 / 35
+     - 75 / 50 / 30
      - 100.9 / 45.8 (near)
+     - 92.9 / 40.2 (near)
      - 4335
      - 3334.4 (far, SS)
    * - scan out (output, ``core_clk``)
      - ``scan_out[0]`` to ``scan_out[3]``
      - func
-     - 20 / 20 / 25
+     - 20 / 15 / 15
      - 35.9 / 36.6 (near)
+     - 44.3 / 28.5 (near)
      - 395
      - 305.1 (far, SS)
    * -
@@ -493,20 +522,23 @@ the top needs there.
      - shift
      - 20 / 20 / 20
      - 35.9 / 31.9 (near)
+     - 44.4 / 37.8 (near)
      - 4130
      - 3127.4 (far, SS)
    * - ring scan in (input, ``ring_clk``)
      - ``scan_in[4]``
      - func
-     - 75 / 55 / 35
+     - 55 / 40 / 25
      - 92.9 / 48.9 (near)
+     - 73.0 / 37.5 (near)
      - 2730
      - 2230.0 (far, SS)
    * -
      -
      - shift
-     - 75 / 55 / 35
+     - 55 / 40 / 25
      - 92.9 / 48.9 (near)
+     - 73.0 / 37.5 (near)
      - 4230
      - 3230.0 (far, SS)
    * - ring scan out (output, ``ring_clk``)
@@ -514,6 +546,7 @@ the top needs there.
      - func
      - 50 / 40 / 35
      - 66.1 / 45.2 (near)
+     - 87.2 / 56.3 (near)
      - 2635
      - 2131.7 (far, SS)
    * -
@@ -521,20 +554,23 @@ the top needs there.
      - shift
      - 50 / 40 / 35
      - 66.1 / 45.2 (near)
+     - 87.2 / 56.3 (near)
      - 4135
      - 3131.7 (far, SS)
    * - test (input, ``core_clk``)
      - ``scan_en``, ``test_mode``
      - func
-     - 150 / 120 / 90
+     - 135 / 110 / 90
      - 166.4 / 103.2 (near)
+     - 150.2 / 103.2 (near)
      - 565
      - 473.5 (far, SS)
    * -
      -
      - shift
-     - 150 / 120 / 95
+     - 135 / 105 / 80
      - 166.4 / 107.9 (near)
+     - 150.1 / 93.9 (near)
      - 1475
      - 473.5 (far, SS)
 

@@ -28,29 +28,29 @@ model = ["rtl/models/fakeregfile_64x64.sv"]
 name = "in_*"
 modes = ["func"]
 input_ns = [0.075, 0.595]
-output_ns = [-0.045, 0.23]
+output_ns = [-0.06, 0.23]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "eg_*"
 modes = ["func"]
-input_ns = [0.16, 0.555]
-output_ns = [-0.06, 0.39]
+input_ns = [0.145, 0.555]
+output_ns = [-0.07, 0.39]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "core_rst_n"
 modes = ["func"]
-input_ns = [0.09, 0.44]
+input_ns = [0.08, 0.44]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "ring_rst_n"
 modes = ["func"]
-input_ns = [0.09, 0.785]
+input_ns = [0.05, 0.785]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
@@ -65,7 +65,7 @@ load_ff = 5
 [[timing.port]]
 name = "scan_*[4]"
 modes = ["func"]
-input_ns = [0.075, 2.73]
+input_ns = [0.055, 2.73]
 output_ns = [0.05, 2.635]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
@@ -73,22 +73,22 @@ load_ff = 5
 [[timing.port]]
 name = "scan_en"
 modes = ["func"]
-input_ns = [0.15, 0.565]
+input_ns = [0.135, 0.565]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "test_mode"
 modes = ["func"]
-input_ns = [0.15, 0.565]
+input_ns = [0.135, 0.565]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.085, 0.605]
-output_ns = [0.025, 0.395]
+input_ns = [0.075, 0.605]
+output_ns = [0.02, 0.395]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
@@ -109,7 +109,7 @@ load_ff = 5
 [[timing.port]]
 name = "eg_*"
 modes = ["shift"]
-input_ns = [0.16, 1.465]
+input_ns = [0.145, 1.465]
 output_ns = [-0.065, 1.3]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
@@ -117,14 +117,14 @@ load_ff = 5
 [[timing.port]]
 name = "core_rst_n"
 modes = ["shift"]
-input_ns = [0.09, 1.35]
+input_ns = [0.08, 1.35]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "ring_rst_n"
 modes = ["shift"]
-input_ns = [0.09, 1.285]
+input_ns = [0.05, 1.285]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
@@ -139,7 +139,7 @@ load_ff = 5
 [[timing.port]]
 name = "scan_*[4]"
 modes = ["shift"]
-input_ns = [0.075, 4.23]
+input_ns = [0.055, 4.23]
 output_ns = [0.05, 4.135]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
@@ -147,21 +147,21 @@ load_ff = 5
 [[timing.port]]
 name = "scan_en"
 modes = ["shift"]
-input_ns = [0.15, 1.475]
+input_ns = [0.135, 1.475]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "test_mode"
 modes = ["shift"]
-input_ns = [0.15, 1.475]
+input_ns = [0.135, 1.475]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
-input_ns = [0.085, 4.335]
+input_ns = [0.075, 4.335]
 output_ns = [0.02, 4.13]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5

@@ -7,23 +7,25 @@
 # captured outside as if it had that output delay. The figures come from the
 # routed top of release 1.0, with 10% of the period added to the latest time
 # and 15 ps (SS) or 10 ps (FF) taken off the earliest, and TT halfway between
-# (see the specification's partition budgets section). The ring inputs come
+# (see the specification's partition budgets section). An earliest time that
+# the routed top of the clean build at 2c74643 met by less than that margin is
+# set again from that build by the same rule. The ring inputs come
 # from the engine before in the ring, so their earliest time rests on that
 # engine's output delay, not on the top, and stays at 35 ps.
 set engine_budgets {
   in_beats    {input  core_clk {in_valid in_raw in_last in_poison in_data[*] in_slot[*]} {75 45 20 595} {75 50 25 1505}}
-  in_credit   {output core_clk {in_credit} {-90 -70 -45 230} {-90 -70 -50 1140}}
-  eg_beats    {output core_clk {eg_valid eg_last eg_poison eg_data[*]} {-120 -90 -60 390} {-120 -95 -65 1300}}
-  eg_credit   {input  core_clk {eg_credit} {160 115 70 555} {160 115 75 1465}}
-  core_rst_n  {input  core_clk {core_rst_n} {90 60 35 440} {90 65 40 1350}}
+  in_credit   {output core_clk {in_credit} {-90 -75 -60 230} {-90 -70 -50 1140}}
+  eg_beats    {output core_clk {eg_valid eg_last eg_poison eg_data[*]} {-120 -95 -70 390} {-120 -95 -65 1300}}
+  eg_credit   {input  core_clk {eg_credit} {145 105 70 555} {145 105 65 1465}}
+  core_rst_n  {input  core_clk {core_rst_n} {80 55 35 440} {80 55 35 1350}}
   ring_in     {input  ring_clk {ring_in_valid ring_in_data[*]} {35 35 35 880} {35 35 35 1380}}
-  ring_out    {output ring_clk {ring_out_valid ring_out_data[*]} {-25 -20 -15 680} {-25 -20 -15 1180}}
-  ring_rst_n  {input  ring_clk {ring_rst_n} {90 60 35 785} {90 60 35 1285}}
-  scan_in     {input  core_clk {scan_in[0] scan_in[1] scan_in[2] scan_in[3]} {85 55 30 605} {85 60 35 4335}}
-  scan_out    {output core_clk {scan_out[0] scan_out[1] scan_out[2] scan_out[3]} {20 20 25 395} {20 20 20 4130}}
-  ring_scan_in  {input  ring_clk {scan_in[4]} {75 55 35 2730} {75 55 35 4230}}
+  ring_out    {output ring_clk {ring_out_valid ring_out_data[*]} {-35 -25 -15 680} {-35 -25 -15 1180}}
+  ring_rst_n  {input  ring_clk {ring_rst_n} {50 30 15 785} {50 30 15 1285}}
+  scan_in     {input  core_clk {scan_in[0] scan_in[1] scan_in[2] scan_in[3]} {75 50 30 605} {75 50 30 4335}}
+  scan_out    {output core_clk {scan_out[0] scan_out[1] scan_out[2] scan_out[3]} {20 15 15 395} {20 20 20 4130}}
+  ring_scan_in  {input  ring_clk {scan_in[4]} {55 40 25 2730} {55 40 25 4230}}
   ring_scan_out {output ring_clk {scan_out[4]} {50 40 35 2635} {50 40 35 4135}}
-  test        {input  core_clk {scan_en test_mode} {150 120 90 565} {150 120 95 1475}}
+  test        {input  core_clk {scan_en test_mode} {135 110 90 565} {135 105 80 1475}}
 }
 
 # Pick a window's earliest and latest times for the session's corner

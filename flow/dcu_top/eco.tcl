@@ -12,6 +12,13 @@ set reports $stage_dir/reports
 file mkdir $reports
 
 # Read the extracted wires
+# Every net is first estimated from placement and then given its extracted
+# wire where the extraction has one, so that the resizer estimates again each
+# net it changes or adds. Without the estimate, in the clean build at 2c74643,
+# the buffer that repair_design put into u_skid0/net8542 left its new net with
+# no wire and the old net with its whole extracted wire, and the ECO read
+# +39.0 ps on a path that sign-off read at -15.1 ps.
+estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $stage_dir/9_route.spef
 }
@@ -118,7 +125,14 @@ set slew_bar [expr {$slew_bar_share * [slew_limit $reports/eco_slew_limit.rpt]}]
 size_slew_drivers eco $slew_bar
 report_slew_misses "after sizing" $reports/eco_slew_sizing.rpt
 
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_pin_swap -verbose
+# Setup is repaired to 30 ps above zero. The placement estimate of the nets
+# that the ECO changes is short of their routed wire: on the clean build at
+# 2c74643 it read the worst path at +10.1 ps where the ECO route's extraction
+# and sign-off read -15.1 ps (u_skid0/net11413, a new net, routed with about
+# 29 ps of wire delay to u_skid0/place8540). On that build a 30 ps margin
+# repaired 20 endpoints (10 cells resized, 3 buffers) and changed 65 nets; a
+# 40 ps margin stalled at +29.2 ps and stopped with GRT-0703.
+repair_timing -setup -setup_margin 30 -repair_tns 100 -skip_pin_swap -verbose
 repair_hold 5 -max_buffer_percent 5
 report_corners "after repair"
 report_port_skew
