@@ -380,3 +380,14 @@ measured there.
      - 0
      - 0 markers at both levels
      - engine 4,021 um2, top 5,652 um2 of cells
+   * - :doc:`top_eco_estimate`
+     - top
+     - the clean build at 2c74643's ECO session loaded again on its databases: the ECO read +39.0 ps on the path that
+       sign-off read at -15.1 ps, as a new buffer's net had no wire; with a placement estimate under the extraction it
+       reads +10.1 ps, and a 30 ps setup margin repairs 20 endpoints (commit 5b7aaf5)
+     - +39.0 (ECO's view), +10.1 (estimated), +30.3 (margin 30)
+     - 0
+     - +5.8 (FF)
+     - not read
+     - not run
+     - 65 nets changed
