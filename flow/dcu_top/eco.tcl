@@ -132,7 +132,12 @@ report_slew_misses "after sizing" $reports/eco_slew_sizing.rpt
 # 29 ps of wire delay to u_skid0/place8540). On that build a 30 ps margin
 # repaired 20 endpoints (10 cells resized, 3 buffers) and changed 65 nets; a
 # 40 ps margin stalled at +29.2 ps and stopped with GRT-0703.
-repair_timing -setup -setup_margin 30 -repair_tns 100 -skip_pin_swap -verbose
+# Buffer removal, gate cloning and the last-gasp phase are left out: with them
+# the clean build at 5b7aaf5 stalled at +25.9 ps after removing two buffers and
+# stopped with GRT-0703 in the incremental global route, and without them the
+# same database reached +30.5 ps (4 buffers, 9 cells resized, 86 nets changed).
+repair_timing -setup -setup_margin 30 -repair_tns 100 -skip_pin_swap \
+  -skip_buffer_removal -skip_gate_cloning -skip_last_gasp -verbose
 repair_hold 5 -max_buffer_percent 5
 report_corners "after repair"
 report_port_skew
