@@ -361,7 +361,7 @@ the power (69.8 of each engine's 88.7 mW on the workload) and their Liberty powe
 Open misses
 -----------
 
-The block is not signed off. Each miss below stands as a row in ``signoff/pending``.
+The block is not signed off. The miss below is not listed in ``signoff/pending``, which is empty, so sign-off of the top fails on it.
 
 .. list-table::
    :header-rows: 1
@@ -370,13 +370,15 @@ The block is not signed off. Each miss below stands as a row in ``signoff/pendin
      - Check
      - Miss
    * - ``dcu_top``
-     - Setup at SS, ``func``
-     - -15.1 ps on two endpoints of one top path, ``u_skid0/read_index[1]`` to
-       ``u_distributor/g_engine[1].bus_payload[235]``, in the clean build at 2c74643 (``runs/signoff_2c74643.rst``)
+     - Clock slew at TT, both modes
+     - 90.7 ps against 60 ps on 6 of 9,546 clock pins, at ``u_distributor/g_engine[2].u_queue/stored1[163]``, in the
+       latest clean build (``runs/signoff_5b7aaf5.rst``, top from commit 276e043); SS and FF pass
 
-Flat timing on that build also finds six early boundary checks outside the engine's budgets (``ring_rst_n`` of engine
-0 by 23.6 ps at SS, the others by 0.4 to 7.0 ps), with flat hold met at both corners.
+The setup miss of the build at 2c74643 (-15.1 ps) is closed in that build (+22.2 ps at SS), and flat timing passes at SS
+and FF in both modes with every boundary check inside the engine's budgets, whose earliest times were lowered from the
+2c74643 layout (see the specification's partition budgets).
 
-The figures above come from the clean build at 2c74643, whose engine has BUFx4 output buffers and meets its sign-off
-(setup +40.2 ps, hold +10.3 ps, drop 0.387%). Time the block flat with the engine's views before you sign off the
+The figures in the open-miss list come from that build, whose engine meets its sign-off (setup +36.7 ps, hold
++11.3 ps, drop 0.390%). Other figures on this page cite the build named beside them, and some still come from earlier
+builds. Time the block flat with the engine's views before you sign off the
 chip.

@@ -391,3 +391,14 @@ measured there.
      - not read
      - not run
      - 65 nets changed
+   * - :doc:`signoff_5b7aaf5`
+     - engine, top
+     - ``make signoff`` from a clean checkout, started at 5b7aaf5 and resumed at 276e043 (top from its ECO) after the
+       ECO stopped with GRT-0703: engine SIGNOFF PASS, also with ``--release`` (29 passed); top SIGNOFF FAIL on clock
+       slew at TT alone (6 pins, 90.7 ps); setup met; flat timing and the bus plan pass
+     - engine +36.7; top +22.2 (sign-off)
+     - 0
+     - engine +11.3; top +5.8 (sign-off, FF)
+     - 0
+     - 0 markers at both levels
+     - engine 4,029 um2, top 5,657 um2 of cells

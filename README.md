@@ -42,7 +42,7 @@ iterations: re-laid far-engine bus bits shorted on the full M7 tracks over the n
 ([engine_output_drive](runs/engine_output_drive.rst)) and sizes the drivers of the engines' input nets at global routing
 instead of in the ECO.
 
-The latest clean `make signoff`, at 2c74643 ([signoff_2c74643](runs/signoff_2c74643.rst)), gives the engine SIGNOFF
+The clean `make signoff` at 2c74643 ([signoff_2c74643](runs/signoff_2c74643.rst)) gave the engine SIGNOFF
 PASS, also under the release bars (29 passed), with setup +40.2 ps, hold +10.3 ps and a drop of 0.387%. The top's ECO
 changed 43 nets (760 at deef0c6) and routed clean at its second attempt. The top gives SIGNOFF FAIL on setup alone:
 -15.1 ps at SS on two endpoints of one top path (skid 0's read index to a bus register of engine 1), which the flow's
@@ -55,24 +55,38 @@ flat timing fails on that
 setup path and on six early boundary checks outside the engine's budgets (worst `ring_rst_n` of engine 0, -23.6 ps at
 SS), with flat hold met. The top's `--release` run was not made, since its sign-off fails.
 
+The latest clean `make signoff` ([signoff_5b7aaf5](runs/signoff_5b7aaf5.rst)) was started at 5b7aaf5 and, after the
+top's ECO stopped with GRT-0703 during setup repair, resumed at 276e043 in the same build folder; the two commits differ
+only in the top's ECO script. It lowers the engine's earliest budgets where the 2c74643 top met them by less than the
+margin ([partition_budgets](runs/partition_budgets.rst)), and its ECO now estimates the nets that it changes and repairs
+setup to +30 ps ([top_eco_estimate](runs/top_eco_estimate.rst)). The engine gives SIGNOFF PASS, also under the release
+bars (29 passed): setup +36.7 ps, hold +11.3 ps, drop 0.390%. The top meets setup (+22.2 ps at SS, -15.1 ps at
+2c74643) and hold (+5.8 ps at FF), and its drop is 2.428%; it gives SIGNOFF FAIL on one item, clock slew at TT
+(90.7 ps against 60 ps on 6 of 9,546 clock pins of one distributor queue's leaf, cause not read). `signoff/pending` is
+now empty. Flat timing passes at SS and FF in both modes with every boundary check inside the engine's budgets, and
+the bus plan (30 of 30), four-state reset, SLVT share, scan shift, channels and the bus-plan fault cases pass. The
+bench on the routed netlists and the drop at the specified SRAM power were not finished on this build when it was
+recorded. The top's `--release` run was not made, so release 1.0 stays b75ef06.
+
 ## Targets and measured results
 
 | Target | Bar | Measured | Run |
 |---|---|---|---|
 | Setup, engine (placed, ideal clocks) | WNS at least -44 ps at placement | +122.2 ps | [engine_place](runs/engine_place.rst) |
-| Setup, engine (routed, sign-off, func SS) | 0 ps | +42.3 ps (release build, commit b75ef06); +43.2 ps rebuilt on the per-corner budgets (commit 0f96c84); +40.2 ps in the clean build at 2c74643 | [release_1_0](runs/release_1_0.rst), [partition_budgets](runs/partition_budgets.rst), [signoff_2c74643](runs/signoff_2c74643.rst) |
-| Hold, engine (routed, sign-off, FF and shift) | 0 ps | +4.4 ps (release build); +10.0 ps rebuilt (commit 0f96c84); +10.3 ps at 2c74643 | [release_1_0](runs/release_1_0.rst), [partition_budgets](runs/partition_budgets.rst), [signoff_2c74643](runs/signoff_2c74643.rst) |
-| Setup, top (routed, sign-off, func SS) | 0 ps | +12.0 ps (release build); -15.1 ps at 2c74643, 2 endpoints of one top path (listed) | [release_1_0](runs/release_1_0.rst), [signoff_2c74643](runs/signoff_2c74643.rst) |
-| Hold, top (routed, sign-off, FF) | 0 ps | +6.4 ps, both modes (release build); +5.6 ps at 2c74643 | [release_1_0](runs/release_1_0.rst), [signoff_2c74643](runs/signoff_2c74643.rst) |
-| Hold and setup, flat (routed, SS and FF) | 0 ps, every boundary check within the engine's budget | setup +12.0 ps at SS, hold +6.4 ps at FF, both modes; with the per-corner budgets (commit bde309c) every boundary check within its budget, by at least 10.2 ps on the release layouts and 5.8 ps with the rebuilt engine in the release top; at 2c74643 setup -15.1 ps at SS (the top path), hold +5.6 ps at FF, 6 early boundary checks outside the budget, worst -23.6 ps | [partition_budgets](runs/partition_budgets.rst), [signoff_2c74643](runs/signoff_2c74643.rst) |
-| Slew | 0.32 ns | engine no pin over; top 4 pins over at SS in release 1.0, worst 0.369 ns; 1 pin, 0.322 ns, after the ECO of commit 1e2d5c5 on the same routed top (listed); no pin over at either level at 2c74643 | [top_slew_margin](runs/top_slew_margin.rst), [signoff_2c74643](runs/signoff_2c74643.rst) |
+| Setup, engine (routed, sign-off, func SS) | 0 ps | +42.3 ps (release build, commit b75ef06); +43.2 ps rebuilt on the per-corner budgets (commit 0f96c84); +40.2 ps in the clean build at 2c74643; +36.7 ps at 5b7aaf5 | [release_1_0](runs/release_1_0.rst), [partition_budgets](runs/partition_budgets.rst), [signoff_2c74643](runs/signoff_2c74643.rst), [signoff_5b7aaf5](runs/signoff_5b7aaf5.rst) |
+| Hold, engine (routed, sign-off, FF and shift) | 0 ps | +4.4 ps (release build); +10.0 ps rebuilt (commit 0f96c84); +10.3 ps at 2c74643; +11.3 ps at 5b7aaf5 | [release_1_0](runs/release_1_0.rst), [partition_budgets](runs/partition_budgets.rst), [signoff_2c74643](runs/signoff_2c74643.rst), [signoff_5b7aaf5](runs/signoff_5b7aaf5.rst) |
+| Setup, top (routed, sign-off, func SS) | 0 ps | +12.0 ps (release build); -15.1 ps at 2c74643, 2 endpoints of one top path (listed); +22.2 ps at 276e043 | [release_1_0](runs/release_1_0.rst), [signoff_2c74643](runs/signoff_2c74643.rst), [signoff_5b7aaf5](runs/signoff_5b7aaf5.rst) |
+| Hold, top (routed, sign-off, FF) | 0 ps | +6.4 ps, both modes (release build); +5.6 ps at 2c74643; +5.8 ps at 276e043 | [release_1_0](runs/release_1_0.rst), [signoff_2c74643](runs/signoff_2c74643.rst), [signoff_5b7aaf5](runs/signoff_5b7aaf5.rst) |
+| Hold and setup, flat (routed, SS and FF) | 0 ps, every boundary check within the engine's budget | setup +12.0 ps at SS, hold +6.4 ps at FF, both modes; with the per-corner budgets (commit bde309c) every boundary check within its budget, by at least 10.2 ps on the release layouts and 5.8 ps with the rebuilt engine in the release top; at 2c74643 setup -15.1 ps at SS (the top path), hold +5.6 ps at FF, 6 early boundary checks outside the budget, worst -23.6 ps; at 276e043 setup +22.2 ps at SS, hold +5.8 ps at FF, every boundary check within its budget (smallest early margin 7.9 ps at FF, 15.4 ps at SS), both modes | [partition_budgets](runs/partition_budgets.rst), [signoff_2c74643](runs/signoff_2c74643.rst), [signoff_5b7aaf5](runs/signoff_5b7aaf5.rst) |
+| Slew | 0.32 ns | engine no pin over; top 4 pins over at SS in release 1.0, worst 0.369 ns; 1 pin, 0.322 ns, after the ECO of commit 1e2d5c5 on the same routed top (listed); no pin over at either level at 2c74643; no pin over at either level at 5b7aaf5/276e043 | [top_slew_margin](runs/top_slew_margin.rst), [signoff_2c74643](runs/signoff_2c74643.rst), [signoff_5b7aaf5](runs/signoff_5b7aaf5.rst) |
+| Clock slew | 60 ps at every clock pin and corner | top at 276e043: 90.7 ps at TT on 6 of 9,546 pins (one distributor queue leaf), SS and FF pass; engine passes | [signoff_5b7aaf5](runs/signoff_5b7aaf5.rst) |
 | SLVT share | at most 28% of cells | engine 17.1%, top 16.4% (both routed) | [release_1_0](runs/release_1_0.rst) |
 | Engine utilization | 52% at its floorplan | 52.0% | [release_1_0](runs/release_1_0.rst) |
 | Channels between engines | at most 12 um | 2.136 um (columns), 4.320 um (rows) | [release_1_0](runs/release_1_0.rst) |
-| Static IR drop, engine | 0.5% | 0.425% in release 1.0, 0.484% rebuilt (commit 0f96c84), in sign-off's analysis and at the specified SRAM power (estimates); 0.387% at 2c74643 | [partition_budgets](runs/partition_budgets.rst), [signoff_2c74643](runs/signoff_2c74643.rst) |
-| Static IR drop, top grid | 2.5% | 2.425% in sign-off's analysis at 327.4 mW; 1.370% at the specified SRAM power (estimates); 2.427% at 2c74643 in sign-off's analysis | [release_1_0](runs/release_1_0.rst), [signoff_2c74643](runs/signoff_2c74643.rst) |
+| Static IR drop, engine | 0.5% | 0.425% in release 1.0, 0.484% rebuilt (commit 0f96c84), in sign-off's analysis and at the specified SRAM power (estimates); 0.387% at 2c74643; 0.390% at 5b7aaf5 | [partition_budgets](runs/partition_budgets.rst), [signoff_2c74643](runs/signoff_2c74643.rst), [signoff_5b7aaf5](runs/signoff_5b7aaf5.rst) |
+| Static IR drop, top grid | 2.5% | 2.425% in sign-off's analysis at 327.4 mW; 1.370% at the specified SRAM power (estimates); 2.427% at 2c74643 in sign-off's analysis; 2.428% at 276e043 in sign-off's analysis | [release_1_0](runs/release_1_0.rst), [signoff_2c74643](runs/signoff_2c74643.rst), [signoff_5b7aaf5](runs/signoff_5b7aaf5.rst) |
 | DRC, LVS | no error | pass at both levels (sign-off's DRC samples its windows; LVS traced to the pins) | [release_1_0](runs/release_1_0.rst) |
-| Bus plan against the routed top | match | 30 of 30 items with the corrected plan and check (commit 60055c4), on the release 1.0 top and after the new ECO; 30 of 30 at 2c74643 | [top_slew_margin](runs/top_slew_margin.rst), [signoff_2c74643](runs/signoff_2c74643.rst) |
+| Bus plan against the routed top | match | 30 of 30 items with the corrected plan and check (commit 60055c4), on the release 1.0 top and after the new ECO; 30 of 30 at 2c74643; 30 of 30 at 276e043 | [top_slew_margin](runs/top_slew_margin.rst), [signoff_2c74643](runs/signoff_2c74643.rst), [signoff_5b7aaf5](runs/signoff_5b7aaf5.rst) |
 | Latency, every engine | at most 22 cycles | 19 cycles on the RTL, on the routed engine's netlist, and on the routed top's netlist with the four engine netlists (release build); 19 cycles again at 2c74643 on the routed netlists | [gatesim_netlists](runs/gatesim_netlists.rst), [signoff_2c74643](runs/signoff_2c74643.rst) |
 | Throughput | W/4 = 2 lines a cycle | 2,000 lines per 1,000 cycles (100%), on the RTL and on the routed top's netlist with the four engine netlists; 2,000 lines per 1,000 cycles again at 2c74643 on the routed netlists | [gatesim_netlists](runs/gatesim_netlists.rst), [signoff_2c74643](runs/signoff_2c74643.rst) |
 | Engine cells | 22,000 planned | 24,624 (W = 8) | [trial_synthesis](runs/trial_synthesis.rst) |
