@@ -99,6 +99,18 @@ foreach move $moves {
   $iterm connect [[$nearest findITerm Y] getNet]
 }
 
+# Split the clock nets over the slew bar at TT
+# The specification bounds clock slew at 60 ps at TT, which no other stage
+# times. In the clean build at 5b7aaf5 six flops on one distributor queue's
+# gate copy (u_distributor/g_engine[2].u_queue/stored1[163] the worst) read
+# 90.7 ps at sign-off. The session before this one (clock_slew.tcl) times the
+# routed database at TT alone and lists each clock net with a register or
+# clock gate pin over 50 ps, which leaves room for the ECO route; each is split
+# here (clock_split.tcl), and the cells it moves stay unlocked for
+# legalization below.
+source [file join [file dirname [info script]] clock_split.tcl]
+set unlocked [split_slow_clock_nets $block $reports/clock_slew_route.txt]
+
 # Open the incremental route
 # The layers and derates are the global route's own.
 remove_fillers
@@ -148,7 +160,8 @@ set locked {}
 foreach {name master} $placed {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} continue
-  if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] eq $master} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getName] eq $master &&
+      ![dict exists $unlocked $name]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

@@ -127,7 +127,15 @@ top-eco-placed: $(TOP_DIR)/9_eco_placed.odb
 $(TOP_DIR)/9_route.spef: $(TOP_DIR)/9_route.odb flow/dcu_top/extract.tcl
 	$(call top_backend,9_extract,flow/dcu_top/extract.tcl)
 
-$(TOP_DIR)/9_eco_placed.odb: $(TOP_DIR)/9_route.odb $(TOP_DIR)/9_route.spef flow/dcu_top/eco.tcl
+# The clock slew session times the routed top at TT alone, and lists the clock
+# nets over 50 ps for the ECO to split (the limit is 60 ps at TT).
+TOP_CLOCK_SLEW_BAR ?= 50
+clock_slew_env = CLOCK_SLEW_ODB=$(TOP_DIR)/$(1).odb CLOCK_SLEW_SPEF=$(TOP_DIR)/$(1).spef \
+	CLOCK_SLEW_BAR=$(TOP_CLOCK_SLEW_BAR) CLOCK_SLEW_OUT=$(TOP_DIR)/reports/clock_slew_$(2).txt \
+	CLOCK_SLEW_REPORT=$(TOP_DIR)/reports/clock_slew_$(2).rpt
+$(TOP_DIR)/9_eco_placed.odb: $(TOP_DIR)/9_route.odb $(TOP_DIR)/9_route.spef $(TOP_VIEWS)/dcu_engine_TT.lib \
+		flow/dcu_top/eco.tcl flow/dcu_top/clock_slew.tcl flow/dcu_top/clock_split.tcl flow/scripts/clock_gates.tcl
+	$(call top_backend,9_clock_slew,flow/dcu_top/clock_slew.tcl,$(call clock_slew_env,9_route,route))
 	$(call top_backend,9_eco,flow/dcu_top/eco.tcl)
 
 $(TOP_DIR)/9_eco.odb: $(TOP_DIR)/9_eco_placed.odb flow/scripts/eco_route.tcl
@@ -135,8 +143,11 @@ $(TOP_DIR)/9_eco.odb: $(TOP_DIR)/9_eco_placed.odb flow/scripts/eco_route.tcl
 
 # The finish stage writes the database, DEF, netlist, GDS and bus plan report
 # together. The engine's GDS is merged once the engine flow has written it.
-$(TOP_DIR)/final.odb: $(TOP_DIR)/9_eco.odb flow/dcu_top/finish.tcl $(wildcard $(ENGINE_GDS))
+# The clock slew session reports the final database at TT for the record.
+$(TOP_DIR)/final.odb: $(TOP_DIR)/9_eco.odb flow/dcu_top/finish.tcl $(wildcard $(ENGINE_GDS)) \
+		$(TOP_VIEWS)/dcu_engine_TT.lib flow/dcu_top/clock_slew.tcl
 	$(call top_backend,10_finish,flow/dcu_top/finish.tcl)
+	$(call top_backend,10_clock_slew,flow/dcu_top/clock_slew.tcl,$(call clock_slew_env,final,final))
 
 $(TOP_DIR)/final.gds: $(TOP_DIR)/final.odb ;
 
