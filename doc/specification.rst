@@ -304,9 +304,16 @@ Clocks and test
 ``core_clk`` enters at the south centre. The top's tree balances the engines' clock pins, allowing for the insertion delay
 in their timing views, against the top's own flip-flops, so every picosecond of the engine's insertion delay is delay that
 the top adds to its own flip-flops. SRAM clock pins hang on the register tree. Clock gates, SRAMs and synchronizers are
-instantiated through the wrappers ``dcu_clock_gate`` (ICGx1), ``dcu_sram_2p`` and ``dcu_sync``. In the engine, a clock gate
+instantiated through the wrappers ``dcu_clock_gate`` (ICGx1), ``dcu_sram_2p`` and ``dcu_sync``. At both levels, a clock gate
 with more than 40 flip-flops is split before the tree is built into copies of ICGx4 with the same inputs, one for each group
 of at most 40 of its flip-flops by location, each placed at the middle of its group.
+
+Clock slew is bounded at 60 ps at every register's clock pin at TT. The flow's stages time SS and FF, so the top's
+post-route ECO is preceded by a session that times the routed top at TT alone on its extraction
+(``flow/dcu_top/clock_slew.tcl``). Each clock net with a register or clock gate pin over 50 ps is split by the ECO
+(``flow/dcu_top/clock_split.tcl``): its driver, a clock gate copy or a tree buffer, is copied with the same inputs, the
+copy takes the half of the loads on one side of a cut by location and stands at their middle, and the driver moves to
+the middle of the other half. The same session reports the final database at TT.
 
 Full scan is inserted in the flow. Flip-flops are swapped to scan flip-flops after the floorplan and stitched after
 placement, in chains of one clock domain each: four ``core_clk`` chains and one ``ring_clk`` chain at each level, every
