@@ -960,8 +960,17 @@ if {!$routed} {
   }
 }
 
+# An item that could not be checked fails the check
+# A placed database leaves the routed layers unchecked; BUS_PLAN_UNROUTED=1
+# lets a trial on such a database pass on the other items, and says so.
+set allow_unchecked [expr {[info exists ::env(BUS_PLAN_UNROUTED)] && $::env(BUS_PLAN_UNROUTED) eq "1"}]
 foreach item $unchecked {
-  puts "bus plan: not checked, $item"
+  if {$allow_unchecked} {
+    puts "bus plan: not checked (BUS_PLAN_UNROUTED=1), $item"
+  } else {
+    puts "bus plan: FAIL not checked, $item"
+    incr failed
+  }
 }
 puts "bus plan: $passed passed, $failed failed"
 if {$failed} {
