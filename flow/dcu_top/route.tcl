@@ -18,7 +18,8 @@ if {$step eq "detail"} {
   # is the top layer again and nothing is routed above it.
   set_routing_layers -signal M2-M7 -clock M4-M7
   set drc_report $reports/route_drc.rpt
-  detailed_route -output_drc $drc_report -output_maze $stage_dir/logs/maze.log -droute_end_iter 64 -verbose 1
+  # The 276e043 build converged in nine iterations; the route stops at 32.
+  detailed_route -output_drc $drc_report -output_maze $stage_dir/logs/maze.log -droute_end_iter 32 -verbose 1
 
   # Count what the router left
   set markers 0
@@ -29,8 +30,21 @@ if {$step eq "detail"} {
   }
   set antennas [check_antennas -report_file $reports/antenna.rpt]
   puts "route: $markers DRC markers, $antennas antenna violations"
-  if {$markers} {
+
+  # Leave a few markers to the ECO route
+  # In the clean build at 7dcf0be the router held three markers at its 19th
+  # iteration and still one short on M4 at its 43rd, at about two minutes an
+  # iteration, and the stage would have stopped on it after the 64th. A route
+  # with at most ROUTE_MARKER_LIMIT markers is saved, the ECO route clears the
+  # wires of the nets at them and routes those again with the ECO's own changes
+  # (eco_route.tcl), and it stops on any marker it leaves. More markers stop
+  # this stage.
+  set marker_limit [expr {[info exists ::env(ROUTE_MARKER_LIMIT)] ? $::env(ROUTE_MARKER_LIMIT) : 0}]
+  if {$markers > $marker_limit} {
     utl::error FLW 72 "detailed routing left $markers DRC markers, see $drc_report"
+  }
+  if {$markers} {
+    utl::warn FLW 74 "detailed routing left $markers DRC markers for the ECO route, see $drc_report"
   }
   if {![design_is_routed]} {
     utl::error FLW 73 "some nets are left unrouted"

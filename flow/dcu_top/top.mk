@@ -113,8 +113,10 @@ TOP_DETAIL_THREADS ?= 14
 $(TOP_DIR)/7_cts.odb $(TOP_DIR)/8_global_route.odb: BACKEND_THREADS = $(TOP_ROUTE_THREADS)
 $(TOP_DIR)/9_route.odb $(TOP_DIR)/9_route.spef $(TOP_DIR)/9_eco_placed.odb $(TOP_DIR)/9_eco.odb: BACKEND_THREADS = $(TOP_DETAIL_THREADS)
 $(TOP_DIR)/8_global_route.odb $(TOP_DIR)/9_eco_placed.odb: flow/dcu_top/route_layers.tcl flow/dcu_top/slew_sizing.tcl
+# A route that leaves at most ten markers goes on to the ECO, whose route must
+# clear them.
 $(TOP_DIR)/9_route.odb: $(TOP_DIR)/8_global_route.odb flow/dcu_top/route.tcl
-	$(call top_backend,9_route,flow/dcu_top/route.tcl,ROUTE_STEP=detail)
+	$(call top_backend,9_route,flow/dcu_top/route.tcl,ROUTE_STEP=detail ROUTE_MARKER_LIMIT=10)
 
 # ECO on the routed top
 # Repairs slew, setup and hold on the stage's own extraction, moves far clock

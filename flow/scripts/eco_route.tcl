@@ -36,6 +36,38 @@ foreach pin $blocked {
   puts "route: cleared [[$iterm getNet] getName] at $pin"
 }
 
+# Clear the wires of the nets at the route stage's markers
+# The top's route stage may leave a few markers (ROUTE_MARKER_LIMIT). Their
+# nets are routed again here from their guides, as the pins above are.
+set route_report $reports/route_drc.rpt
+if {[file exists $route_report] && [file size $route_report] > 0} {
+  set channel [open $route_report]
+  set text [read $channel]
+  close $channel
+  set marker_count [regexp -all -line {^\s*violation type:} $text]
+  set marker_nets {}
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    set name [regsub -all {\\(.)} $name {\1}]
+    if {$name ni $marker_nets} {
+      lappend marker_nets $name
+    }
+  }
+  set cleared 0
+  foreach name $marker_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  if {$marker_count && !$cleared} {
+    utl::error FLW 94 "$route_report holds $marker_count markers, but no signal net of them could be cleared"
+  }
+  puts "route: cleared $cleared nets at the route stage's $marker_count markers ([join $marker_nets {, }])"
+}
+
 # Route in detail
 # The router's output is kept to find the pin, since the log file lags behind.
 # Exit code 3 asks the stage for another attempt. Every fifth iteration writes
