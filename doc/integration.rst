@@ -372,7 +372,10 @@ The block is not signed off. The miss below is not listed in ``signoff/pending``
    * - ``dcu_top``
      - Clock slew at TT, both modes
      - 90.7 ps against 60 ps on 6 of 9,546 clock pins, at ``u_distributor/g_engine[2].u_queue/stored1[163]``, in the
-       latest clean build (``runs/signoff_5b7aaf5.rst``, top from commit 276e043); SS and FF pass
+       clean build whose top came from commit 276e043 (``runs/signoff_5b7aaf5.rst``); sign-off judges clock slew at TT
+       only. The ECO now splits every clock net over 50 ps at TT on the routed extraction (commit 7dcf0be), which has
+       not yet run on a routed top: the top of the clean build at 7dcf0be stopped in detailed routing
+       (``runs/signoff_7dcf0be.rst``)
 
 The setup miss of the build at 2c74643 (-15.1 ps) is closed in that build (+22.2 ps at SS), and flat timing passes at SS
 and FF in both modes with every boundary check inside the engine's budgets, whose earliest times were lowered from the

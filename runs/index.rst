@@ -402,3 +402,13 @@ measured there.
      - 0
      - 0 markers at both levels
      - engine 4,029 um2, top 5,657 um2 of cells
+   * - :doc:`signoff_7dcf0be`
+     - engine, top
+     - ``make signoff`` from a clean checkout at 7dcf0be: engine SIGNOFF PASS, also with ``--release`` (29 passed);
+       the top's detailed route held one to three markers from its 19th iteration on and gave no routed top
+     - engine +36.7 (sign-off); top +8.4 (global-route judge)
+     - 0
+     - engine +11.3 (sign-off); top +10.0 (global-route judge, FF)
+     - 0 (top, global route)
+     - engine 0; top 1 short on M4 at the 46th iteration
+     - engine 4,029 um2 of cells

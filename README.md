@@ -9,7 +9,16 @@ SRAMs) placed four times under a top level (`dcu_top`, four SRAMs).
 
 <img src="runs/release_1_0_top.png" width="180" alt="Routed top level of release 1.0: the strip with its register files at the south edge, the near engines under the far engines' M7 buses, and the far engines">
 
-The design is not signed off. Release 1.0 is commit b75ef06, built by `make signoff` from a clean checkout with an
+The design is not signed off. The latest clean `make signoff`, at 7dcf0be ([signoff_7dcf0be](runs/signoff_7dcf0be.rst)),
+gave the engine SIGNOFF PASS, also under the release bars (29 passed), with the figures of the build at 5b7aaf5 to the
+last digit (setup +36.7 ps, hold +11.3 ps, drop 0.390%). Its top gave no routed database: the detailed router held
+one to three markers from its 19th iteration on, and the route stage stops on any marker. That build was to try the
+ECO's split of the clock nets over 50 ps of slew at TT (7dcf0be), the fix for the one item that failed sign-off of
+the top at 276e043; it has not yet run on a routed top. Main now saves a route with at most ten markers after 32
+iterations and lets the ECO route clear and route their nets again (7347c97), and the bus plan check fails on an
+item that it cannot check (9fe4258). The paragraphs below give the earlier builds.
+
+Release 1.0 is commit b75ef06, built by `make signoff` from a clean checkout with an
 empty build folder, in two invocations and 5 h of wall time, whose stages for one run add up to about 4 h 20 min ([release_1_0](runs/release_1_0.rst)). The engine gives SIGNOFF PASS, also
 under the release bars. The top gives SIGNOFF OPEN (SIGNOFF FAIL under the release bars): setup, hold, clocks, drop, DRC, LVS, equivalence, gate-level
 simulation, coverage and mutants pass, and four pins over the slew limit at SS (worst 0.369 ns, far-engine bus
@@ -79,7 +88,7 @@ recorded. The top's `--release` run was not made, so release 1.0 stays b75ef06.
 | Hold, top (routed, sign-off, FF) | 0 ps | +6.4 ps, both modes (release build); +5.6 ps at 2c74643; +5.8 ps at 276e043 | [release_1_0](runs/release_1_0.rst), [signoff_2c74643](runs/signoff_2c74643.rst), [signoff_5b7aaf5](runs/signoff_5b7aaf5.rst) |
 | Hold and setup, flat (routed, SS and FF) | 0 ps, every boundary check within the engine's budget | setup +12.0 ps at SS, hold +6.4 ps at FF, both modes; with the per-corner budgets (commit bde309c) every boundary check within its budget, by at least 10.2 ps on the release layouts and 5.8 ps with the rebuilt engine in the release top; at 2c74643 setup -15.1 ps at SS (the top path), hold +5.6 ps at FF, 6 early boundary checks outside the budget, worst -23.6 ps; at 276e043 setup +22.2 ps at SS, hold +5.8 ps at FF, every boundary check within its budget (smallest early margin 7.9 ps at FF, 15.4 ps at SS), both modes | [partition_budgets](runs/partition_budgets.rst), [signoff_2c74643](runs/signoff_2c74643.rst), [signoff_5b7aaf5](runs/signoff_5b7aaf5.rst) |
 | Slew | 0.32 ns | engine no pin over; top 4 pins over at SS in release 1.0, worst 0.369 ns; 1 pin, 0.322 ns, after the ECO of commit 1e2d5c5 on the same routed top (listed); no pin over at either level at 2c74643; no pin over at either level at 5b7aaf5/276e043 | [top_slew_margin](runs/top_slew_margin.rst), [signoff_2c74643](runs/signoff_2c74643.rst), [signoff_5b7aaf5](runs/signoff_5b7aaf5.rst) |
-| Clock slew | 60 ps at every clock pin and corner | top at 276e043: 90.7 ps at TT on 6 of 9,546 pins (one distributor queue leaf), SS and FF pass; engine passes | [signoff_5b7aaf5](runs/signoff_5b7aaf5.rst) |
+| Clock slew | 60 ps at registers' clock pins at TT (sign-off does not judge SS and FF) | top at 276e043: 90.7 ps at TT on 6 of 9,546 pins (one distributor queue gate copy); engine 20.6 ps at 7dcf0be; the ECO's TT split (commit 7dcf0be) was not run on a routed top yet | [signoff_5b7aaf5](runs/signoff_5b7aaf5.rst), [signoff_7dcf0be](runs/signoff_7dcf0be.rst) |
 | SLVT share | at most 28% of cells | engine 17.1%, top 16.4% (both routed) | [release_1_0](runs/release_1_0.rst) |
 | Engine utilization | 52% at its floorplan | 52.0% | [release_1_0](runs/release_1_0.rst) |
 | Channels between engines | at most 12 um | 2.136 um (columns), 4.320 um (rows) | [release_1_0](runs/release_1_0.rst) |
@@ -119,8 +128,7 @@ The project needs these installed tools, and copies none of their files:
 `make check` is the test that CI runs (`.ci/run`). It runs the reference model's self-check, the testbench and the lock on both levels, coverage and
 mutants, the engine's flow through detailed placement with its checks (unconstrained endpoints, constraints that
 match nothing, illegal macros, open supply pins, and the floorplan and scan targets), the top's synthesis, the engine's views
-and the early sign-off of both levels. It took 15 min 10 s on a clean checkout with an empty HOME (commit e050cfc), while a global route and a sign-off run
-shared the machine.
+and the early sign-off of both levels. On a clean checkout with an empty HOME it passed at commit 404459f in 574 s.
 
 ## Make targets
 
@@ -158,7 +166,7 @@ shared the machine.
 | `tb/` | The self-checking top-level testbench |
 | `model/`, `tests/cases/` | The Python reference model and the test lines it writes |
 | `formal/` | Murphi models of the ordering rules |
-| `flow/` | Constraints by level and mode, ORFS synthesis settings, the team's OpenROAD stages, the bus plan |
+| `flow/` | Constraints by level and mode, ORFS synthesis settings, the project's OpenROAD stages, the bus plan |
 | `scripts/` | The project's own checks and the CI script |
 | `signoff/` | Sign-off configurations and the specification's limits |
 | `doc/` | The specification, the interface, the bus plan and the design review |
