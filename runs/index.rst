@@ -410,5 +410,5 @@ measured there.
      - 0
      - engine +11.3 (sign-off); top +10.0 (global-route judge, FF)
      - 0 (top, global route)
-     - engine 0; top 1 short on M4 at the 46th iteration
+     - engine 0; top 1 short on M4 from the 41st to at least the 53rd iteration
      - engine 4,029 um2 of cells

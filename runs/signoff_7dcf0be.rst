@@ -34,8 +34,8 @@ read setup +8.4 ps at SS (``u_distributor/g_engine[2].credit_count[0]``) and hol
 5b7aaf5 read 566, 125, 4 and 3 nets and +10.5 ps, so the two builds parted before detailed routing.
 
 Detailed routing did not converge. Its violations fell from 20,461 and 4,979 to 23 at the 12th iteration and 3 at the
-19th, then stayed at 3, 2 and 1 (one short on M4) up to at least the 46th of its 64 iterations, at three to four
-minutes an iteration, where the build at 5b7aaf5 reached none at its 9th. The route stage stops on any marker it
+19th, then stayed at 3, 2 and 1 (one short on M4 from the 41st) up to at least the 53rd of its 64 iterations, at
+three to four minutes an iteration, where the build at 5b7aaf5 reached none at its 9th. The route stage stops on any marker it
 leaves (FLW-0072), so this build gives no routed top, and the top's ECO with the TT clock slew split, its finish, its
 sign-off and the own checks on the routed top were not run. STATE_AT_STOP
 
