@@ -37,7 +37,8 @@ Detailed routing did not converge. Its violations fell from 20,461 and 4,979 to 
 19th, then stayed at 3, 2 and 1 (one short on M4 from the 41st) up to at least the 53rd of its 64 iterations, at
 three to four minutes an iteration, where the build at 5b7aaf5 reached none at its 9th. The route stage stops on any marker it
 leaves (FLW-0072), so this build gives no routed top, and the top's ECO with the TT clock slew split, its finish, its
-sign-off and the own checks on the routed top were not run. STATE_AT_STOP
+sign-off and the own checks on the routed top were not run. The run was stopped in the 53rd iteration,
+still at one marker, about five hours after it started.
 
 Commit 7347c97 changes the stage for the next build: the route stops after 32 iterations, is saved if it leaves at
 most ten markers, and the ECO route clears the wires of the nets at those markers and routes them again from their
