@@ -111,6 +111,16 @@ foreach move $moves {
 source [file join [file dirname [info script]] clock_split.tcl]
 set unlocked [split_slow_clock_nets $block $reports/clock_slew_route.txt]
 
+# Estimate and read the extracted wires again
+# The split's global_connect leaves the estimator with nets marked invalid
+# outside an incremental session, and repair_design then stops on EST-0104
+# (the clean build at 5401a8d). The split nets keep their estimate until the
+# ECO route lays them.
+estimate_parasitics -placement
+foreach corner $corners {
+  read_spef -corner $corner $stage_dir/9_route.spef
+}
+
 # Open the incremental route
 # The layers and derates are the global route's own.
 remove_fillers
