@@ -373,9 +373,14 @@ The block is not signed off. The miss below is not listed in ``signoff/pending``
      - Clock slew at TT, both modes
      - 90.7 ps against 60 ps on 6 of 9,546 clock pins, at ``u_distributor/g_engine[2].u_queue/stored1[163]``, in the
        clean build whose top came from commit 276e043 (``runs/signoff_5b7aaf5.rst``); sign-off judges clock slew at TT
-       only. The ECO now splits every clock net over 50 ps at TT on the routed extraction (commit 7dcf0be), which has
-       not yet run on a routed top: the top of the clean build at 7dcf0be stopped in detailed routing
-       (``runs/signoff_7dcf0be.rst``)
+       only. The ECO now splits every clock net over 50 ps at TT on the routed extraction (commit 7dcf0be). In the
+       clean build at 5401a8d it split three nets (worst 96.6 ps), but that build's ECO route kept one marker, so the
+       split's effect on the routed top was not measured (``runs/signoff_5401a8d.rst``)
+   * - ``dcu_top``
+     - Routing
+     - One M3 spacing marker between ``u_rsp0/_0165_`` (a scan connection of response port 0's pin registers) and
+       VSS at (50.03, 4.30) um, left by the detailed route and by every ECO route attempt of the clean build at
+       5401a8d, so that build has no routed top (``runs/signoff_5401a8d.rst``)
 
 The setup miss of the build at 2c74643 (-15.1 ps) is closed in that build (+22.2 ps at SS), and flat timing passes at SS
 and FF in both modes with every boundary check inside the engine's budgets, whose earliest times were lowered from the

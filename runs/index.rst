@@ -412,3 +412,14 @@ measured there.
      - 0 (top, global route)
      - engine 0; top 1 short on M4 from the 41st to at least the 53rd iteration
      - engine 4,029 um2 of cells
+   * - :doc:`signoff_5401a8d`
+     - engine, top
+     - ``make signoff`` from a clean checkout at 5401a8d, the top's ECO and after at 3ce5c18: engine SIGNOFF PASS,
+       also with ``--release`` (29 passed); the top's route and ECO route kept one M3 spacing marker against VSS by
+       the south edge and gave no routed top
+     - engine +36.7 (sign-off); top +32.2 (ECO estimate)
+     - 0
+     - engine +11.3 (sign-off); top +5.8 (ECO estimate, FF)
+     - 0 (top, global route)
+     - engine 0; top 1 (M3 spacing, ``u_rsp0/_0165_`` to VSS)
+     - engine 4,029 um2 of cells

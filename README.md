@@ -9,105 +9,51 @@ SRAMs) placed four times under a top level (`dcu_top`, four SRAMs).
 
 <img src="runs/release_1_0_top.png" width="180" alt="Routed top level of release 1.0: the strip with its register files at the south edge, the near engines under the far engines' M7 buses, and the far engines">
 
-The design is not signed off. The latest clean `make signoff`, at 7dcf0be ([signoff_7dcf0be](runs/signoff_7dcf0be.rst)),
-gave the engine SIGNOFF PASS, also under the release bars (29 passed), with the figures of the build at 5b7aaf5 to the
-last digit (setup +36.7 ps, hold +11.3 ps, drop 0.390%). Its top gave no routed database: the detailed router held
-one to three markers from its 19th iteration on, and the route stage stops on any marker. That build was to try the
-ECO's split of the clock nets over 50 ps of slew at TT (7dcf0be), the fix for the one item that failed sign-off of
-the top at 276e043; it has not yet run on a routed top. Main now saves a route with at most ten markers after 32
-iterations and lets the ECO route clear and route their nets again (7347c97), and the bus plan check fails on an
-item that it cannot check (9fe4258). The paragraphs below give the earlier builds.
+The design is not signed off. The latest clean `make signoff` ran at 5401a8d, with the top's ECO stage and all
+after it at 3ce5c18 ([signoff_5401a8d](runs/signoff_5401a8d.rst)). The engine gives SIGNOFF PASS, also under the
+release bars (29 passed). The top's detailed route left one M3 spacing marker between a scan net of response port 0's
+pin registers and VSS by the south edge, and its ECO route, which cleared and laid that net again, kept the same marker
+to its 43rd iteration, so that build has no routed top and no sign-off of the top. Its ECO ran the TT clock split on
+three nets (worst 96.6 ps) and repaired setup to +32.2 ps at SS, with hold +5.8 ps at FF.
 
-Release 1.0 is commit b75ef06, built by `make signoff` from a clean checkout with an
-empty build folder, in two invocations and 5 h of wall time, whose stages for one run add up to about 4 h 20 min ([release_1_0](runs/release_1_0.rst)). The engine gives SIGNOFF PASS, also
-under the release bars. The top gives SIGNOFF OPEN (SIGNOFF FAIL under the release bars): setup, hold, clocks, drop, DRC, LVS, equivalence, gate-level
-simulation, coverage and mutants pass, and four pins over the slew limit at SS (worst 0.369 ns, far-engine bus
-inverters whose nets the ECO route laid again) stay listed in `signoff/pending`. Of the own checks, the four-state
-reset, the SLVT share, scan shift through every chain, channels and utilization and the drop at the specified SRAM
-power pass; the bus plan (5 of 30 items) and flat timing fail. Flat setup and hold pass at SS and FF in both modes, but
-the top's paths into and out of the engines use more of the early (hold) side than the engine's port budgets leave
-them, by up to 32.5 ps in the functional mode.
-
-The release build took the top's ECO from commit 37b7dbb, which sizes up the drivers that repair leaves over the slew
-limit, and its sign-off configuration from a7d8097 and b75ef06 (pending rows only): the record says which stage ran at
-which commit. The top's sign-off was run twice, since its first run found no failure under a clock-slew row that
-was listed from a short STA session and stopped, so that the row could be removed.
-
-Since release 1.0, main has changed the flow and the checks, and the new figures come from partial runs, not from a
-clean `make signoff`. The top's ECO now sizes every driver above 70% of the slew limit; run again on the release build's
-routed top, it leaves one pin over the limit (0.322 ns, the strip end of an engine output's net) instead of four
-([top_slew_margin](runs/top_slew_margin.rst)). The bus plan now counts split clock gates and the DR-19 credit gate as
-station registers and lets engine 1's inputs run partly over engine 3, and passes 30 of 30 items on both routed tops.
-The engine's port budgets give the earliest time per corner; flat timing passes with them at SS and FF in both modes,
-and the engine, rebuilt on them, gives SIGNOFF PASS with setup +43.2 ps and hold +10.0 ps
-([partition_budgets](runs/partition_budgets.rst)). The bench on the routed top's netlist with the four engine netlists
-passes ([gatesim_netlists](runs/gatesim_netlists.rst)). An attempt to close the last slew pin in the engine, with
-its outputs constrained for the far engines' wire, raised the engine's drop to 0.85% and was taken out again.
-
-A clean `make signoff` at deef0c6 ([signoff_deef0c6](runs/signoff_deef0c6.rst)) gave the engine SIGNOFF PASS, also
-under the release bars (29 passed), but was stopped in the top's ECO route, which stayed at 120 violations for sixteen
-iterations: re-laid far-engine bus bits shorted on the full M7 tracks over the near engines
-([eco_route_stall](runs/eco_route_stall.rst)). Main now gives the engine's outputs BUFx4 buffers instead of BUFx2
-([engine_output_drive](runs/engine_output_drive.rst)) and sizes the drivers of the engines' input nets at global routing
-instead of in the ECO.
-
-The clean `make signoff` at 2c74643 ([signoff_2c74643](runs/signoff_2c74643.rst)) gave the engine SIGNOFF
-PASS, also under the release bars (29 passed), with setup +40.2 ps, hold +10.3 ps and a drop of 0.387%. The top's ECO
-changed 43 nets (760 at deef0c6) and routed clean at its second attempt. The top gives SIGNOFF FAIL on setup alone:
--15.1 ps at SS on two endpoints of one top path (skid 0's read index to a bus register of engine 1), which the flow's
-own extraction read at +16.5 ps; the row for it stands in `signoff/pending`, which makes the top SIGNOFF OPEN.
-No pin is over the slew limit at any corner, so the last slew row is removed. Hold is +5.6 ps, the drop 2.427%, and
-DRC, LVS, gate-level simulation, coverage and mutants pass. Of the own checks, the four-state reset, the SLVT share,
-scan shift, channels and utilization, the bus plan (30 of 30) and its fault cases, the bench on the routed netlists
-(19 cycles in every engine, 2,000 lines per 1,000 cycles) and the drop at the specified SRAM power (top 1.490%) pass;
-flat timing fails on that
-setup path and on six early boundary checks outside the engine's budgets (worst `ring_rst_n` of engine 0, -23.6 ps at
-SS), with flat hold met. The top's `--release` run was not made, since its sign-off fails.
-
-The latest clean `make signoff` ([signoff_5b7aaf5](runs/signoff_5b7aaf5.rst)) was started at 5b7aaf5 and, after the
-top's ECO stopped with GRT-0703 during setup repair, resumed at 276e043 in the same build folder; the two commits differ
-only in the top's ECO script. It lowers the engine's earliest budgets where the 2c74643 top met them by less than the
-margin ([partition_budgets](runs/partition_budgets.rst)), and its ECO now estimates the nets that it changes and repairs
-setup to +30 ps ([top_eco_estimate](runs/top_eco_estimate.rst)). The engine gives SIGNOFF PASS, also under the release
-bars (29 passed): setup +36.7 ps, hold +11.3 ps, drop 0.390%. The top meets setup (+22.2 ps at SS, -15.1 ps at
-2c74643) and hold (+5.8 ps at FF), and its drop is 2.428%; it gives SIGNOFF FAIL on one item, clock slew at TT
-(90.7 ps against 60 ps on 6 of 9,546 clock pins of one distributor queue's leaf, cause not read). `signoff/pending` is
-now empty. Flat timing passes at SS and FF in both modes with every boundary check inside the engine's budgets, and
-the bus plan (30 of 30), four-state reset, SLVT share, scan shift, channels and the bus-plan fault cases pass. The
-bench on the routed netlists and the drop at the specified SRAM power were not finished on this build when it was
-recorded. The top's `--release` run was not made, so release 1.0 stays b75ef06.
+Release 1.0 is commit b75ef06, built by `make signoff` from a clean checkout ([release_1_0](runs/release_1_0.rst)). Its
+engine gives SIGNOFF PASS, also under the release bars, and its top SIGNOFF OPEN on four pins over the slew limit; the
+bus plan and flat timing checks failed on it. Every build since is listed, with its record, in the run table
+([index](runs/index.rst)).
 
 ## Targets and measured results
 
-| Target | Bar | Measured | Run |
-|---|---|---|---|
-| Setup, engine (placed, ideal clocks) | WNS at least -44 ps at placement | +122.2 ps | [engine_place](runs/engine_place.rst) |
-| Setup, engine (routed, sign-off, func SS) | 0 ps | +42.3 ps (release build, commit b75ef06); +43.2 ps rebuilt on the per-corner budgets (commit 0f96c84); +40.2 ps in the clean build at 2c74643; +36.7 ps at 5b7aaf5 | [release_1_0](runs/release_1_0.rst), [partition_budgets](runs/partition_budgets.rst), [signoff_2c74643](runs/signoff_2c74643.rst), [signoff_5b7aaf5](runs/signoff_5b7aaf5.rst) |
-| Hold, engine (routed, sign-off, FF and shift) | 0 ps | +4.4 ps (release build); +10.0 ps rebuilt (commit 0f96c84); +10.3 ps at 2c74643; +11.3 ps at 5b7aaf5 | [release_1_0](runs/release_1_0.rst), [partition_budgets](runs/partition_budgets.rst), [signoff_2c74643](runs/signoff_2c74643.rst), [signoff_5b7aaf5](runs/signoff_5b7aaf5.rst) |
-| Setup, top (routed, sign-off, func SS) | 0 ps | +12.0 ps (release build); -15.1 ps at 2c74643, 2 endpoints of one top path (listed); +22.2 ps at 276e043 | [release_1_0](runs/release_1_0.rst), [signoff_2c74643](runs/signoff_2c74643.rst), [signoff_5b7aaf5](runs/signoff_5b7aaf5.rst) |
-| Hold, top (routed, sign-off, FF) | 0 ps | +6.4 ps, both modes (release build); +5.6 ps at 2c74643; +5.8 ps at 276e043 | [release_1_0](runs/release_1_0.rst), [signoff_2c74643](runs/signoff_2c74643.rst), [signoff_5b7aaf5](runs/signoff_5b7aaf5.rst) |
-| Hold and setup, flat (routed, SS and FF) | 0 ps, every boundary check within the engine's budget | setup +12.0 ps at SS, hold +6.4 ps at FF, both modes; with the per-corner budgets (commit bde309c) every boundary check within its budget, by at least 10.2 ps on the release layouts and 5.8 ps with the rebuilt engine in the release top; at 2c74643 setup -15.1 ps at SS (the top path), hold +5.6 ps at FF, 6 early boundary checks outside the budget, worst -23.6 ps; at 276e043 setup +22.2 ps at SS, hold +5.8 ps at FF, every boundary check within its budget (smallest early margin 7.9 ps at FF, 15.4 ps at SS), both modes | [partition_budgets](runs/partition_budgets.rst), [signoff_2c74643](runs/signoff_2c74643.rst), [signoff_5b7aaf5](runs/signoff_5b7aaf5.rst) |
-| Slew | 0.32 ns | engine no pin over; top 4 pins over at SS in release 1.0, worst 0.369 ns; 1 pin, 0.322 ns, after the ECO of commit 1e2d5c5 on the same routed top (listed); no pin over at either level at 2c74643; no pin over at either level at 5b7aaf5/276e043 | [top_slew_margin](runs/top_slew_margin.rst), [signoff_2c74643](runs/signoff_2c74643.rst), [signoff_5b7aaf5](runs/signoff_5b7aaf5.rst) |
-| Clock slew | 60 ps at registers' clock pins at TT (sign-off does not judge SS and FF) | top at 276e043: 90.7 ps at TT on 6 of 9,546 pins (one distributor queue gate copy); engine 20.6 ps at 7dcf0be; the ECO's TT split (commit 7dcf0be) was not run on a routed top yet | [signoff_5b7aaf5](runs/signoff_5b7aaf5.rst), [signoff_7dcf0be](runs/signoff_7dcf0be.rst) |
-| SLVT share | at most 28% of cells | engine 17.1%, top 16.4% (both routed) | [release_1_0](runs/release_1_0.rst) |
-| Engine utilization | 52% at its floorplan | 52.0% | [release_1_0](runs/release_1_0.rst) |
-| Channels between engines | at most 12 um | 2.136 um (columns), 4.320 um (rows) | [release_1_0](runs/release_1_0.rst) |
-| Static IR drop, engine | 0.5% | 0.425% in release 1.0, 0.484% rebuilt (commit 0f96c84), in sign-off's analysis and at the specified SRAM power (estimates); 0.387% at 2c74643; 0.390% at 5b7aaf5 | [partition_budgets](runs/partition_budgets.rst), [signoff_2c74643](runs/signoff_2c74643.rst), [signoff_5b7aaf5](runs/signoff_5b7aaf5.rst) |
-| Static IR drop, top grid | 2.5% | 2.425% in sign-off's analysis at 327.4 mW; 1.370% at the specified SRAM power (estimates); 2.427% at 2c74643 in sign-off's analysis; 2.428% at 276e043 in sign-off's analysis | [release_1_0](runs/release_1_0.rst), [signoff_2c74643](runs/signoff_2c74643.rst), [signoff_5b7aaf5](runs/signoff_5b7aaf5.rst) |
-| DRC, LVS | no error | pass at both levels (sign-off's DRC samples its windows; LVS traced to the pins) | [release_1_0](runs/release_1_0.rst) |
-| Bus plan against the routed top | match | 30 of 30 items with the corrected plan and check (commit 60055c4), on the release 1.0 top and after the new ECO; 30 of 30 at 2c74643; 30 of 30 at 276e043 | [top_slew_margin](runs/top_slew_margin.rst), [signoff_2c74643](runs/signoff_2c74643.rst), [signoff_5b7aaf5](runs/signoff_5b7aaf5.rst) |
-| Latency, every engine | at most 22 cycles | 19 cycles on the RTL, on the routed engine's netlist, and on the routed top's netlist with the four engine netlists (release build); 19 cycles again at 2c74643 on the routed netlists | [gatesim_netlists](runs/gatesim_netlists.rst), [signoff_2c74643](runs/signoff_2c74643.rst) |
-| Throughput | W/4 = 2 lines a cycle | 2,000 lines per 1,000 cycles (100%), on the RTL and on the routed top's netlist with the four engine netlists; 2,000 lines per 1,000 cycles again at 2c74643 on the routed netlists | [gatesim_netlists](runs/gatesim_netlists.rst), [signoff_2c74643](runs/signoff_2c74643.rst) |
-| Engine cells | 22,000 planned | 24,624 (W = 8) | [trial_synthesis](runs/trial_synthesis.rst) |
-| Top cells | 14,000 planned | 23,372 after synthesis (release build) | [release_1_0](runs/release_1_0.rst) |
-| Coverage of the RTL | 90% of lines and branches | 100% of lines and branches | [bench_rtl](runs/bench_rtl.rst) |
-| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30, 17 of 20 (survivors 3, 91, 100, 108); engine 27 of 30, 17 of 20 (survivors 1, 4, 23; 91, 97, 103), at the current RTL | [bench_rtl](runs/bench_rtl.rst) |
-| Scan shift | every chain of both levels | pass, both levels routed | [release_1_0](runs/release_1_0.rst) |
-| Four-state reset | no unknown control output | pass, RTL and routed netlists | [release_1_0](runs/release_1_0.rst) |
-| Sign-off | SIGNOFF PASS at every level | release 1.0: engine SIGNOFF PASS (also with `--release`), top SIGNOFF OPEN on slew alone; since: engine SIGNOFF PASS rebuilt, top SIGNOFF OPEN on one slew pin; at 2c74643: engine SIGNOFF PASS (also with `--release`), top SIGNOFF FAIL on setup (-15.1 ps) and on the slew row left with nothing under it; with that row removed and the setup row listed, OPEN on setup alone | [release_1_0](runs/release_1_0.rst), [top_slew_margin](runs/top_slew_margin.rst), [signoff_2c74643](runs/signoff_2c74643.rst) |
+The middle columns give the clean build at 5401a8d and 3ce5c18 ([signoff_5401a8d](runs/signoff_5401a8d.rst)) and
+release 1.0 ([release_1_0](runs/release_1_0.rst)). Figures that include the SRAMs rest on their typical-only views and
+are estimates.
 
-Figures that include the SRAMs rest on their typical-only views and are estimates. The die is 182.304 x 328.320 um
-(59,854 um2), with engines of 88.992 x 127.980 um.
+| Target | Bar | 5401a8d / 3ce5c18 | Release 1.0 (b75ef06) |
+|---|---|---|---|
+| Setup, engine (routed, sign-off, func SS) | 0 ps | +36.7 ps | +42.3 ps |
+| Hold, engine (routed, sign-off, FF and shift) | 0 ps | +11.3 ps | +4.4 ps |
+| Setup, top (routed, sign-off, func SS) | 0 ps | not run (no routed top), ECO estimate +32.2 ps | +12.0 ps |
+| Hold, top (routed, sign-off, FF, both modes) | 0 ps | not run (no routed top), ECO estimate +5.8 ps at FF | +6.4 ps |
+| Flat setup and hold, with every boundary check within the engine's budget | 0 ps | not run (no routed top) | setup +12.0 ps, hold +6.4 ps; early boundary checks outside the budget by up to 32.5 ps (fail) |
+| Slew | 0.32 ns | engine no pin over; top not run (ECO estimate: no pin over) | engine no pin over; top 4 pins over at SS, worst 0.369 ns |
+| Clock slew at registers' clock pins (sign-off judges TT only) | 60 ps | engine 20.6 ps; top not run; 96.6 ps at TT before the ECO's split | met at both levels |
+| SLVT share | at most 28% of cells | not run (no routed top) | engine 17.1%, top 16.4% |
+| Engine utilization at its floorplan | 52% | 52.0% (the floorplan is unchanged) | 52.0% |
+| Channels between engines | at most 12 um | not run (no routed top) | 2.136 um (columns), 4.320 um (rows) |
+| Static IR drop, engine | 0.5% | 0.390% (sign-off) | 0.425% (sign-off) |
+| Static IR drop, top grid | 2.5% | not run (no routed top) | 2.425% (sign-off), 1.370% at the specified SRAM power |
+| DRC, LVS | no error | engine pass; top not run | pass at both levels |
+| Bus plan against the routed top | match | not run (no routed top) | fail |
+| Latency, every engine | at most 22 cycles | 19 cycles on the RTL and the engine's netlist (sign-off); routed netlists not run | 19 cycles on the RTL and on the routed netlists |
+| Throughput | W/4 = 2 lines a cycle | 2,000 lines per 1,000 cycles on the RTL (sign-off); routed netlists not run | 2,000 lines per 1,000 cycles, RTL and routed netlists |
+| Engine cells | 22,000 planned | 24,624 (W = 8, [trial_synthesis](runs/trial_synthesis.rst)) | 24,624 |
+| Top cells | 14,000 planned | not read in this build | 23,372 after synthesis |
+| Coverage of the RTL | 90% of lines and branches | 100% of lines and branches ([bench_rtl](runs/bench_rtl.rst)) | 100% |
+| Mutants | 26 of 30, 14 of 20 in control | engine 27 of 30, 17 of 20 (survivors 1, 4, 23; 91, 97, 103); top 29 of 30, 17 of 20 (survivors 3, 91, 100, 108) | engine 27 of 30, top 29 of 30 |
+| Scan shift, every chain | pass | not run (no routed top) | pass |
+| Four-state reset | no unknown control output | RTL pass; routed netlists not run | pass |
+| Sign-off | SIGNOFF PASS at every level | engine SIGNOFF PASS, also with `--release`; top not run | engine SIGNOFF PASS; top SIGNOFF OPEN |
+
+The die is 182.304 x 328.320 um (59,854 um2), with engines of 88.992 x 127.980 um.
 
 ## Tools
 
