@@ -48,7 +48,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=ring",
-      "+test=random"
+      "+test=random",
+      "+test=stream"
     ],
     "instance": "dut.u_engine0"
   },

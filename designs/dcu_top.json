@@ -70,7 +70,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=ring",
-      "+test=random"
+      "+test=random",
+      "+test=stream"
     ]
   },
   "spec": "doc/specification.rst",

@@ -163,6 +163,17 @@ the design now carries and the test or run that covers it. Runs named ``test=...
        are decoded one stage later. The allocation path takes the same extra stage, so the order of lookups and writes is
        unchanged. The skid counts the new stage among the beats in flight. Latency grows from 18 to 19 cycles.
      - ``test=latency`` (19 cycles for every engine), ``test=tags``, ``test=errors``, ``test=core_reset``; top sign-off
+   * - DR-20
+     - medium
+     - Found in a directed trial after DR-18 and DR-19. Response port 0 alone sends two-beat lines back to back to four idle
+       engines in turn. The skid held six beats, five of them kept for beats in flight since the pin register of DR-19, so
+       a first beat held for its second (DR-18) filled it and ``rsp_ready`` fell one edge in seven. Raw lines then lost a
+       seventh of a port's rate with no engine backed up. No data was lost.
+     - Each skid holds seven beats: the five in flight behind the pins, the head entry and a first beat held for its
+       second. The interface gives the depth.
+     - ``test=stream`` (two-beat lines at one beat a cycle from each port alone and from both together, failing on any
+       edge without a beat taken), ``test=mix`` (one-beat lines into a port while its engine's input bus is taken by the
+       other port)
 
 Also checked and found sound: the two-write staging queue with one-beat lines from both ports to one engine, the 64 FIFO
 credits against the credit loop, reorder-buffer reads and writes never colliding, the far-engine buses over a near engine on

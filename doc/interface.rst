@@ -224,8 +224,8 @@ a beat with another tag is then looked up as a first beat. This keeps the second
 a new allocation of its tag.
 
 ``rsp_ready`` is low while the core domain is in reset and otherwise falls only when the block's buffers fill. Each
-response port buffers six beats, counting the beats in flight behind its pins, and ``rsp_ready`` falls when they are
-taken. A port's beats leave for its engine whenever the engine has room, and an engine never waits for egress, so a port
+response port buffers seven beats, counting the beats in flight behind its pins, and ``rsp_ready`` falls when they
+are taken. A port's beats leave for its engine whenever the engine has room, and an engine never waits for egress, so a port
 is held low for a few cycles at a time only.
 
 Allocation and the scoreboard

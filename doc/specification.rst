@@ -137,8 +137,10 @@ and 22,339 with the top's 4 register files and 4 engines.
      - 22,331
      - 35,625
 
-The engine is 12% over its plan, and its decoder with the CRC takes 16,539 of its cells. The top is 60% over. By module of
-the clean build's synthesized netlist, clock gates counted with their module, its cells are:
+The engine is 12% over its plan, and its decoder with the CRC takes 16,539 of its cells. The top's RTL has changed since
+the clean build: the pin registers of the response and allocation ports (DR-19), the skid's hold of a two-beat line until
+its end is in (DR-18) and the seventh skid entry (DR-20). At the current RTL the top synthesizes to 24,752 cells, 77% over
+its plan. By module of that netlist (``make top-synth``), clock gates counted with their module, its cells are:
 
 .. list-table::
    :header-rows: 1
@@ -148,9 +150,9 @@ the clean build's synthesized netlist, clock gates counted with their module, it
      - Flip-flops
      - Largest registers
    * - Skids, 2
-     - 7,038
-     - 3,346
-     - six 256-bit beats a port (3,072)
+     - 8,304
+     - 3,900
+     - seven 256-bit beats a port (3,584)
    * - Staging queues, 4
      - 4,936
      - 2,132
@@ -160,23 +162,23 @@ the clean build's synthesized netlist, clock gates counted with their module, it
      - 1,104
      - the 265-bit bus register of each engine (1,060), FIFO credits (28)
    * - Scoreboard, without its register files
-     - 2,573
-     - 329
+     - 2,618
+     - 364
      - 256 valid bits, with their set, clear and lookup selection
    * - Egress stations, 4
-     - 2,100
-     - 1,040
+     - 2,104
+     - 1,044
      - a 256-bit egress register each (1,024)
    * - Response ports, 2
-     - 1,634
-     - 658
-     - the 256-bit pin register of each port (512), tag digits
+     - 2,684
+     - 1,192
+     - the 256-bit pin register and lookup register of each port (1,024), tag digits
    * - Ring node and register bridge
      - 1,146
      - 262
      - held request and answer words
    * - Counters
-     - 413
+     - 469
      - 64
      - four 16-bit counters
    * - Reset control and top level
@@ -184,22 +186,21 @@ the clean build's synthesized netlist, clock gates counted with their module, it
      - 38
      - synchronizers and reset pipeline
    * - Total
-     - 22,331
-     - 8,973
+     - 24,752
+     - 10,100
      -
 
-The skids, staging queues, distributor, egress stations and response ports hold whole beats, 30 of them in 7,788
-flip-flops, and take 18,112 cells (81% of the top). Their depths follow from this specification: six beats a response port
-to take every beat in flight when ``rsp_ready`` falls, two entries an engine for the distributor's two writes a cycle, and
-one register at every stage of the data flow above. The skids and queues alone take 11,974 cells, more than the top's
-excess of 8,331 cells over its plan.
+The skids, staging queues, distributor, egress stations and response ports hold whole beats, 34 of them in 9,372
+flip-flops, and take 20,432 cells (83% of the top). Their depths follow from this specification: seven beats a response
+port for the five beats in flight behind its pins when ``rsp_ready`` falls, the head beat and a first beat held for its
+second, two entries an engine for the distributor's two writes a cycle, and one register at every stage of the data flow
+above. The skids and queues alone take 13,240 cells, more than the top's excess of 10,752 cells over its plan.
 
-The pin registers of the response and allocation ports (DR-19) and the skid's hold of a two-beat line until its end is
-in (DR-18) came after the clean build, and the top synthesizes to 23,380 cells at the current RTL. The plan is corrected
-to the measured counts, rounded up: 25,000 cells for the engine at W = 8 and 24,000 for the top after synthesis, and
-29,500 and 37,500 once routed. The routed counts add the port, hold and repair buffers and the clock trees, 19% at the
-engine and 60% at the top, where 7,967 of them are hold delay cells. The cell settings of sign-off's limits (44,000 for
-the engine and 28,000 for the top) stay at twice the first plan, and both synthesized counts are below them.
+The plan is corrected to the measured counts, rounded up: 25,000 cells for the engine at W = 8 and 25,000 for the top
+after synthesis, and 29,500 and 39,000 once routed. The routed counts add the port, hold and repair buffers and the clock
+trees, 19% at the engine and about 60% at the top, where most of them are hold delay cells. The cell settings of
+sign-off's limits (44,000 for the engine and 28,000 for the top) stay at twice the first plan, and both synthesized counts
+are below them.
 
 Floorplan
 ---------

@@ -34,7 +34,7 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
 
-# Outline at RTL freeze: 88.992 x 127.980 um, 52% starting utilization
+# At most the outline at RTL freeze, 88.992 x 127.980 um
 [[goal]]
 figure = "die_area_um2"
 max = 11390

@@ -149,6 +149,7 @@ module dcu_tb;
       "ring_reset":   test_ring_reset();
       "ring":         test_ring();
       "random":       test_random();
+      "stream":       test_stream();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

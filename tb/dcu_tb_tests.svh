@@ -213,16 +213,19 @@
   endtask
 
   // One-beat lines that a response port takes while its engine is backed up
-  // Port q fills the input FIFO of engine e with one-beat lines, which the
-  // engine decodes at half the bus rate, and keeps it filling with raw lines.
-  // The engine still frees a row every one or two cycles and the distributor
-  // serves the two ports in turn, so the block keeps taking beats from port p,
-  // only more slowly. Port p must take at least the six beats that it buffers
-  // before rsp_ready stays low, also across a pause of three idle cycles after
-  // five, because a port that counts its idle pin as busy stops there at five.
-  localparam int HOLD_FILL_LINES = 56;
+  // Port q sends engine e one-beat lines, which the engine decodes at half the
+  // bus rate, and then raw lines at the full bus rate, so the engine's input
+  // bus is taken every cycle. The distributor serves the two ports in turn, so
+  // the block keeps taking beats from port p, only more slowly. Port p must
+  // take at least the seven beats that it buffers before rsp_ready stays low,
+  // also across a pause of three idle cycles after six, because a port that
+  // counts its idle pin as busy stops there at six. The host's 64 order slots
+  // of engine e cover the fill, the raw lines and port p's lines.
+  localparam int HOLD_FILL_LINES = 32;
   localparam int HOLD_RAW_LINES  = 48;
   localparam int HOLD_LINES      = 14;
+  localparam int HOLD_BUFFERED   = 7;
+  localparam int HOLD_STREAMING  = 8;
 
   task automatic port_hold(int p);
     int     q;
@@ -233,9 +236,11 @@
     int     waited;
     int     low_run;
     int     longest_low;
+    int     streak;
     longint beats_before;
     longint last_low;
     longint last_idle;
+    longint last_beats;
     string  pattern;
 
     q = 1 - p;
@@ -270,22 +275,28 @@
     host_auto = 1'b1;
     fabric_auto = 1'b1;
 
-    // Wait until port q backs up behind its raw lines
-    // The FIFO fills while the engine decodes the one-beat lines at half the
-    // bus rate, and the raw lines behind them come in at the full rate.
+    // Wait until port q streams raw lines into engine e
     waited = 0;
-    while (reads[fill[HOLD_FILL_LINES-1]].beats_accepted == 0 || rsp_ready[q]) begin
+    streak = 0;
+    last_beats = port_beats[q];
+    while (reads[fill[HOLD_FILL_LINES-1]].beats_accepted == 0 || streak < HOLD_STREAMING) begin
       @(tick);
+      if (reads[fill[HOLD_FILL_LINES-1]].beats_accepted != 0 && port_beats[q] != last_beats) begin
+        streak++;
+      end else begin
+        streak = 0;
+      end
+      last_beats = port_beats[q];
       if (++waited > 400) begin
-        fail($sformatf("port hold: response port %0d did not back up behind engine %0d", q, e));
+        fail($sformatf("port hold: response port %0d did not stream raw lines into engine %0d", q, e));
       end
     end
 
     // Send port p its lines and follow the port
-    say($sformatf("mix: port %0d backed up behind engine %0d, %0d one-beat lines on port %0d", q, e, HOLD_LINES, p));
+    say($sformatf("mix: port %0d streams raw lines into engine %0d, %0d one-beat lines on port %0d", q, e, HOLD_LINES, p));
     beats_before = port_beats[p];
     foreach (lines[k]) begin
-      if (k == 5) begin
+      if (k == HOLD_BUFFERED - 1) begin
         push_idle(p, 3);
       end
       push_response(lines[k], p);
@@ -323,9 +334,9 @@
     end
     say($sformatf("mix: port %0d took %0d one-beat lines before rsp_ready stayed low, longest low run %0d: %s",
                   p, before_low, longest_low, pattern));
-    if (before_low < 6) begin
-      fail($sformatf("response port %0d took %0d one-beat lines before rsp_ready stayed low, expected at least 6",
-                     p, before_low));
+    if (before_low < HOLD_BUFFERED) begin
+      fail($sformatf("response port %0d took %0d one-beat lines before rsp_ready stayed low, expected at least %0d",
+                     p, before_low, HOLD_BUFFERED));
     end
     wait_idle(1000, "port hold");
     host_settings_default();
@@ -384,6 +395,117 @@
     fabric_delay = 12;
     traffic_from(pool_mixed, 800, "mix");
     check_counters("mix");
+  endtask
+
+  // Two-beat lines streamed at one beat a cycle to idle engines
+  // Each case allocates every line first, then sends the beats back to back.
+  // Port 0 alone and port 1 alone send to all four engines in turn, so each
+  // engine gets an eighth of its rate. Both ports together send to two engines
+  // each, half of their rate. No engine backs up, so rsp_ready must stay high
+  // from the first beat of the stream to the last.
+  localparam int STREAM_LINES = 100;
+
+  task automatic stream_case(int port_mask);
+    int     lines [2][$];
+    int     r;
+    int     e;
+    int     waited;
+    longint low_before [2];
+    longint beats_before [2];
+    longint start_edge;
+    string  pattern [2];
+
+    wait_idle(1000, "stream");
+    for (int p = 0; p < 2; p++) begin
+      if (!port_mask[p]) begin
+        continue;
+      end
+      for (int k = 0; k < STREAM_LINES; k++) begin
+        e = port_mask == 3 ? 2 * p + k % 2 : k % 4;
+        r = directed_read(e, chance(50) ? pick(pool_raw) : pick(pool_twobeat));
+        lines[p].push_back(r);
+        push_alloc(r);
+      end
+    end
+    for (int p = 0; p < 2; p++) begin
+      foreach (lines[p][k]) begin
+        wait_alloc(lines[p][k]);
+      end
+    end
+    wait_cycles(2);
+
+    // Send every line and follow rsp_ready at each edge
+    for (int p = 0; p < 2; p++) begin
+      foreach (lines[p][k]) begin
+        push_response(lines[p][k], p);
+      end
+    end
+    for (int p = 0; p < 2; p++) begin
+      pattern[p] = "";
+    end
+    waited = 0;
+    start_edge = -1;
+    while (1) begin
+      bit streaming;
+
+      for (int p = 0; p < 2; p++) begin
+        low_before[p] = ready_low_cycles[p];
+        beats_before[p] = port_beats[p];
+      end
+      @(tick);
+      streaming = 1'b0;
+      for (int p = 0; p < 2; p++) begin
+        if (port_mask[p] && lines[p].size() != 0 && reads[lines[p][0]].beats_accepted != 0
+            && reads[lines[p][$]].beats_accepted < 2) begin
+          if (start_edge < 0) begin
+            start_edge = cycle;
+          end
+          streaming = 1'b1;
+          if (ready_low_cycles[p] != low_before[p] || port_beats[p] == beats_before[p]) begin
+            pattern[p] = {pattern[p], "0"};
+          end else begin
+            pattern[p] = {pattern[p], "1"};
+          end
+        end
+      end
+      if (start_edge >= 0 && !streaming) begin
+        break;
+      end
+      if (++waited > 8 * STREAM_LINES) begin
+        fail($sformatf("stream: the lines were not taken after %0d cycles", waited));
+      end
+    end
+
+    // Check the port's rsp_ready at each edge of its stream
+    for (int p = 0; p < 2; p++) begin
+      int low;
+
+      if (!port_mask[p]) begin
+        continue;
+      end
+      low = 0;
+      foreach (pattern[p][i]) begin
+        if (pattern[p][i] == "0") begin
+          low++;
+        end
+      end
+      say($sformatf("stream: port %0d took %0d beats of two-beat lines in %0d edges, %0d edges without a beat",
+                    p, 2 * STREAM_LINES - 1 - low, pattern[p].len(), low));
+      if (low != 0) begin
+        fail($sformatf("stream: rsp_ready of port %0d low or no beat taken in %0d of %0d edges: %s",
+                       p, low, pattern[p].len(), pattern[p].substr(0, pattern[p].len() > 60 ? 59 : pattern[p].len() - 1)));
+      end
+    end
+    wait_idle(2000, "stream");
+  endtask
+
+  task automatic test_stream();
+    grant_all(32);
+    for (int mask = 1; mask <= 3; mask++) begin
+      say($sformatf("stream: two-beat lines from response port mask %0d at one beat a cycle", mask));
+      stream_case(mask);
+    end
+    check_counters("stream");
   endtask
 
   // Errors and framing

@@ -1,7 +1,7 @@
 // Response skid buffer
 
 module dcu_skid #(
-  parameter int DEPTH = 6
+  parameter int DEPTH = 7
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -166,6 +166,8 @@ module dcu_skid #(
   // Room is kept for one entry from the pin register, the lookup register and
   // the lookup result each, from the beat that can be accepted at this edge and
   // from one more at the next edge. Entries leaving at this edge are not counted.
+  // DEPTH must exceed these five by two, for the head entry and for a first beat
+  // held for its second, or a port streaming two-beat lines drops rsp_ready.
   logic [COUNT_BITS+1:0] demand;
 
   assign demand = (COUNT_BITS+2)'(count)

@@ -222,7 +222,7 @@ module dcu_top (
   logic [1:0]        item_take;
 
   dcu_skid #(
-    .DEPTH (6)
+    .DEPTH (7)
   ) u_skid0 (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
@@ -253,7 +253,7 @@ module dcu_top (
   );
 
   dcu_skid #(
-    .DEPTH (6)
+    .DEPTH (7)
   ) u_skid1 (
     .clk          (core_clk),
     .rst_n        (core_reset_n),
