@@ -199,6 +199,8 @@ A line is poisoned when any of these holds. It still completes in order, with ``
      - Format error in the engine, framing error at the top
      - Undefined.
 
+A line with a format error is not counted as a CRC error.
+
 Responses and framing
 ---------------------
 
@@ -241,17 +243,20 @@ The timing of a match is exact. Take an allocation accepted at edge a and the fi
   unexpected, and the allocation stays valid for a later response.
 * The first beat releases its tag at once. The host may allocate the tag again from edge t onward.
 * An allocation of a tag that is still valid when it is written (edge a + 2) is counted as a double allocation, and the new
-  host port and slot replace the old ones.
+  host port and slot replace the old ones. An allocation accepted at t - 1 is counted as a double allocation.
 * When a release and a new allocation of one tag land on the same edge, the allocation wins and the tag stays valid.
 * When both response ports present the first beat of one tag at the same edge, port 0 takes it and port 1's beat is counted
-  as unexpected. A first beat on one port one cycle after the other port released the tag is also unexpected.
+  as unexpected. A first beat on one port one cycle after the other port released the tag is also unexpected, unless the tag was
+  allocated again at least two edges before the later beat.
 
 Engines and order
 -----------------
 
 Each host port has its own engine. An engine returns the lines of its host port in order-slot order, starting at slot 0 after
 each core reset. A line waits in the engine's reorder buffer until every earlier slot of its port has left. A line that
-arrives for a slot that is still occupied is counted as a slot conflict and dropped.
+arrives for a slot that is still occupied is counted as a slot conflict and dropped. A line dropped as a slot conflict is
+counted as a slot conflict alone. Whether a line that reaches its engine while the slot's earlier line is leaving is kept or
+dropped as a slot conflict is not defined.
 
 At a decode width of W words a cycle (W is 8), each engine completes a one-beat line every 16/W cycles, so the block
 sustains W/4 lines a cycle spread evenly over the host ports.
@@ -304,6 +309,8 @@ and leaves on ``ring_out`` with the count reduced by 5. Responses pass every lat
      - The core domain was in reset when the request arrived, or was reset during the access. A write may not have taken effect.
    * - 2
      - The address is not mapped in that node.
+
+During a core reset every request except one to the identity register is answered with status 1.
 
 Only one request may be outstanding. Send the next request after the last flit of the previous response has left ``ring_out``,
 or after a ring reset. The top's node takes the first flit accepted after a ring reset as the start of a packet. If
@@ -428,11 +435,12 @@ Where requests meet
    * - First beats of T on both response ports at one edge
      - Port 0 takes T. Port 1's beat is unexpected.
    * - First beat of T one edge after the other port's first beat of T
-     - The later beat is unexpected.
+     - The later beat is unexpected, unless T was allocated again at least two edges before the later beat.
    * - Allocation of a valid tag
      - Counted as a double allocation. The new entry replaces the old one.
    * - Lines of both response ports for one engine in one cycle
-     - Both are taken. Port 0's beat goes first, and a two-beat line is never interleaved with another line.
+     - Both are taken. Port 0's line goes first when both are complete. A two-beat line goes once its last beat is in, and
+       it is never interleaved with another line.
    * - A line for an order slot that is still occupied
      - Counted as a slot conflict and dropped.
    * - A beat with another tag while a second beat is pending

@@ -613,7 +613,7 @@ is below. The testbench measures 19 cycles for every engine (run ``bench_rtl`` i
    * - Decoder, from the FIFO head to completion
      - 5
    * - Reorder buffer, from completion to the engine's egress register
-     - 3
+     - 4
    * - Top egress station
      - 1
 
