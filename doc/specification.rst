@@ -223,7 +223,7 @@ Engine outline
 
 Utilization is standard-cell area over the core area less the SRAMs and their keep-outs. The keep-out is 2 um round each SRAM
 and 5 um on its pin edge, where the hold buffers of its inputs must fit (about five BUFx2 for each of the 888 switching SRAM
-inputs). The floorplan stage derives the outline from the synthesized netlist at 52% utilization:
+inputs). The floorplan stage derives the outline from the synthesized netlist and its budgeted hold buffers at 52%:
 
 .. list-table::
    :header-rows: 1
@@ -246,6 +246,10 @@ inputs). The floorplan stage derives the outline from the synthesized netlist at
      - 88.992 x 127.980 um
 
 The aspect of the engine follows from the top's die, which holds two rows of engines over the strip.
+
+Because the hold buffers are counted with the cells, the frozen outline starts at 3,179.0 / 6,735.9 um2 = 47.2%
+utilization, which misses the specification's 52%. The outline stays frozen, and the miss is listed in ``signoff/pending``
+and in the README's target table.
 
 Top outline
 ~~~~~~~~~~~
@@ -664,7 +668,8 @@ damaged input.
        at its pins
    * - Channels and utilization
      - ``scripts/check_channels.tcl``
-     - Engine placement, mirroring, channels of at most 12 um, the die's aspect and the engine's 52% utilization
+     - Engine placement, mirroring, channels of at most 12 um, the die's aspect and the engine's utilization against
+       52% or its listed miss
    * - Bus plan
      - ``scripts/check_bus_plan.tcl``
      - Pins, stations, feedthroughs and routed layers against ``flow/dcu_top/bus_plan.json``
@@ -696,7 +701,8 @@ The RTL is frozen. Both levels have been taken from it through clock trees, rout
 on each (see ``runs/index.rst``). From here on an RTL change needs a reason from a report, a review or a failing test, and
 that reason is given in its commit and in :doc:`design_review`.
 
-The frozen outline follows from 52% utilization in the engine with the channels and strip above:
+The frozen outline follows from the engine outline above (47.2% utilization, see *Engine outline*) with the channels and
+strip above:
 
 .. list-table::
    :header-rows: 1
