@@ -128,6 +128,13 @@ source [file join [file dirname [info script]] route_layers.tcl]
 read_guides $stage_dir/route.guide
 global_route_engines_as_pads -start_incremental
 
+# Swap the cells at the route stage's markers
+# The route stage hands at most ten markers on (FLW-0074). A marker from fixed
+# geometry at a pin stays through the ECO route's clearing of its nets, so the
+# cell at it changes places with a twin in its row (marker_moves.tcl).
+source [file join [file dirname [info script]] marker_moves.tcl]
+swap_cells_at_markers $block $reports/route_drc.rpt
+
 # Repair on the extracted wires
 # Changed nets are estimated from placement until they are routed again, so
 # slew is repaired with a 10% margin.
