@@ -41,7 +41,7 @@ target takes from it must already exist.
      - ``dcu_engine_SS.spef``, ``dcu_engine_TT.spef``, ``dcu_engine_FF.spef``
    * - Constraints of each mode
      - ``dcu_top_func.sdc``, ``dcu_top_shift.sdc``
-     - ``dcu_engine_func.sdc``, ``dcu_engine_shift.sdc``
+     - ``dcu_engine_func_SS.sdc`` and the same for TT and FF, ``dcu_engine_shift_SS.sdc`` and the same for TT and FF
 
 The folder also holds the pin order read from the same databases (``pin_order.csv``) and an MD5 sum of every file
 (``manifest.md5``). On the clean build the target took 5 min 36 s on two threads, nearly all of it in the top's three view
@@ -57,6 +57,15 @@ The SDC files are those that sign-off times in each mode. The ``func`` file is t
 case analysis that holds ``scan_en`` and ``test_mode`` low. They count every port delay from the register whose clock
 arrives nearest the mean arrival of its clock, through the procedure ``at_mean_arrival`` of the installed ``signoff``'s
 ``sdc.tcl``, which they source, so you need that file where you read them.
+
+The engine's port budgets are written into its SDC files, one file for each mode and corner
+(``scripts/handoff_sdc.tcl``). Each budget gives the earliest time at SS, TT and FF and one latest time, which binds at
+every corner. A file takes the earliest time of the corner in its name, so read the file of the corner that you time. The
+flow's own sessions read ``flow/dcu_engine/budgets.tcl`` from the repository root, and there the corner comes from
+``SIGNOFF_CORNER`` or ``ENGINE_BUDGET_CORNER``, with the FF earliest time when neither is set. ``make handoff`` reads
+each engine file in a session of its own in an empty folder outside the checkout (``scripts/handoff_read.sh``), with the
+engine's netlist and SPEF of the same corner. It fails unless every port but the clocks has a minimum and a maximum delay
+and, in the functional mode, a timed path from or to each port group.
 
 Clocks
 ------

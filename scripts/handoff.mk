@@ -48,8 +48,9 @@ ENGINE_SHIFT_SDC = flow/dcu_engine/shift.sdc
 TOP_FUNC_SDC = flow/dcu_top/func.sdc flow/dcu_top/func_mode.sdc
 TOP_SHIFT_SDC = flow/dcu_top/shift.sdc
 
-ENGINE_HANDOFF_FILES = $(addprefix $(ENGINE_HANDOFF)/dcu_engine,.gds .lef .v _func.sdc _shift.sdc \
-	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
+ENGINE_HANDOFF_SDC = $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),$(ENGINE_HANDOFF)/dcu_engine_$(mode)_$(corner).sdc))
+ENGINE_HANDOFF_FILES = $(addprefix $(ENGINE_HANDOFF)/dcu_engine,.gds .lef .v \
+	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)) $(ENGINE_HANDOFF_SDC)
 TOP_HANDOFF_FILES = $(addprefix $(TOP_HANDOFF)/dcu_top,.gds .lef .v _func.sdc _shift.sdc \
 	$(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
 
@@ -57,6 +58,12 @@ TOP_HANDOFF_FILES = $(addprefix $(TOP_HANDOFF)/dcu_top,.gds .lef .v _func.sdc _s
 handoff: $(ENGINE_HANDOFF_FILES) $(TOP_HANDOFF_FILES) $(HANDOFF_DIR)/pin_order.csv
 	cd $(HANDOFF_DIR) && md5sum dcu_engine/* dcu_top/* pin_order.csv > manifest.md5
 	@echo "handoff: $(words $^) files in $(HANDOFF_DIR) from $(HANDOFF_ENGINE_DIR) and $(HANDOFF_TOP_DIR)"
+	bash scripts/handoff_read.sh $(ENGINE_HANDOFF) $(HANDOFF_DIR)/logs
+
+# Read each engine SDC file in a session outside the checkout
+.PHONY: handoff-read
+handoff-read:
+	bash scripts/handoff_read.sh $(ENGINE_HANDOFF) $(HANDOFF_DIR)/logs
 
 # Engine views
 # They come from make engine-views, and the GDS from the engine's finish stage.
@@ -78,13 +85,15 @@ $(ENGINE_HANDOFF)/dcu_engine.lef $(ENGINE_HANDOFF)/dcu_engine.v: $(HANDOFF_ENGIN
 	@mkdir -p $(@D)
 	cp $(HANDOFF_ENGINE_VIEWS)/$(@F) $@
 
-$(ENGINE_HANDOFF)/dcu_engine_func.sdc: $(ENGINE_FUNC_SDC)
+# Each mode and corner gets a file of its own with the budget table in it, so
+# that it reads outside the checkout.
+$(ENGINE_HANDOFF)/dcu_engine_func_%.sdc: $(ENGINE_FUNC_SDC) flow/dcu_engine/budgets.tcl scripts/handoff_sdc.tcl
 	@mkdir -p $(@D)
-	cat $^ > $@
+	tclsh scripts/handoff_sdc.tcl $@ $* flow/dcu_engine/budgets.tcl $(ENGINE_FUNC_SDC)
 
-$(ENGINE_HANDOFF)/dcu_engine_shift.sdc: $(ENGINE_SHIFT_SDC)
+$(ENGINE_HANDOFF)/dcu_engine_shift_%.sdc: $(ENGINE_SHIFT_SDC) flow/dcu_engine/budgets.tcl scripts/handoff_sdc.tcl
 	@mkdir -p $(@D)
-	cat $^ > $@
+	tclsh scripts/handoff_sdc.tcl $@ $* flow/dcu_engine/budgets.tcl $(ENGINE_SHIFT_SDC)
 
 # Top views
 # Each corner is written in a session of its own against the engine's view of
