@@ -85,39 +85,43 @@ set utilization 0.55
 # files stand in one row, clear of the pin-access band along the south edge.
 set sram_row_width [expr {4 * $sram_width + 2 * $sram_pin_gap + $sram_back_gap}]
 set sram_block [expr {($sram_row_width + 2 * $sram_halo) * ($sram_height + 2 * $sram_halo)}]
-set free_area [expr {$cell_area * $growth / $utilization}]
 set sram_rows [expr {$pin_access + $sram_height + 2 * $sram_halo}]
 
 # Derive the die
 # The width follows the engines and the column channel, and the 1:1.8 ratio sets
-# the height. Whatever the engines and the row channel leave is the strip. When
-# that is short of what the strip needs, the column channel widens.
-while {1} {
-  set die_width [expr {2 * $margin + [grid_up [expr {2 * $engine_width + $column_channel}] $site_width]}]
-  set core_height [grid_up [expr {$aspect * $die_width - 2 * $margin}] $row_height]
-  set die_height [expr {$core_height + 2 * $margin}]
-  set near_y [expr {$margin + [grid_down [expr {$core_height - 2 * $engine_height - $row_channel}] $row_height]}]
-  set strip_width [expr {$die_width - 2 * $margin}]
-  set logic_rows [expr {($free_area + $sram_block) / $strip_width}]
-  set strip_need [expr {$margin + max($logic_rows, $sram_rows) + $engine_halo}]
-  if {$near_y >= $strip_need} break
-  set column_channel [expr {$column_channel + [grid_up [expr {($strip_need - $near_y) / $aspect}] $site_width]}]
-  if {$column_channel > $channel_limit} {
-    utl::error FLW 62 [format "the strip needs %.1f um, and a %.1f um column channel is over the limit" $strip_need $column_channel]
-  }
-}
+# the height. Whatever the engines and the row channel leave is the strip. The
+# outline is frozen, so a strip that is short of its planned 55% takes a higher
+# utilization, up to 60%, and the die does not grow. The seventh skid entry of
+# each response port (DR-20) put the strip at 58%.
+set utilization_limit 0.60
+set die_width [expr {2 * $margin + [grid_up [expr {2 * $engine_width + $column_channel}] $site_width]}]
+set core_height [grid_up [expr {$aspect * $die_width - 2 * $margin}] $row_height]
+set die_height [expr {$core_height + 2 * $margin}]
+set near_y [expr {$margin + [grid_down [expr {$core_height - 2 * $engine_height - $row_channel}] $row_height]}]
+set strip_width [expr {$die_width - 2 * $margin}]
+set strip_rows [expr {$near_y - $margin - $engine_halo}]
+set free_area [expr {$strip_rows * $strip_width - $sram_block}]
+set strip_utilization [expr {$cell_area * $growth / $free_area}]
 set far_y [expr {$near_y + $engine_height + $row_channel}]
 
 puts [format "outline: engine %.3f x %.3f um, register file %.3f x %.3f um" $engine_width $engine_height $sram_width $sram_height]
-puts [format "outline: %d cells, %.1f um2 x %.2f / %.2f = %.1f um2 free for cells" $cell_count $cell_area $growth $utilization $free_area]
-puts [format "outline: (%.1f + %.1f um2 of register files) / %.3f um = %.1f um of rows, register files %.1f um" \
-  $free_area $sram_block $strip_width $logic_rows $sram_rows]
-puts [format "outline: strip needs %.3f + %.1f + %.3f = %.1f um" $margin [expr {max($logic_rows, $sram_rows)}] $engine_halo $strip_need]
 puts [format "outline: width 2 x %.3f + %.3f channel + 2 x %.3f = %.3f um" $engine_width $column_channel $margin $die_width]
 puts [format "outline: height %.1f x width = %.3f um = %.3f strip + 2 x %.3f + %.3f channel + %.3f" \
   $aspect $die_height $near_y $engine_height $row_channel [expr {$die_height - $far_y - $engine_height}]]
-puts [format "outline: die %.3f x %.3f um (1:%.3f), %.0f um2, strip %.1f um spare" \
-  $die_width $die_height [expr {$die_height / $die_width}] [expr {$die_width * $die_height}] [expr {$near_y - $strip_need}]]
+puts [format "outline: strip %.1f um of rows x %.3f um - %.1f um2 of register files = %.1f um2 free for cells" \
+  $strip_rows $strip_width $sram_block $free_area]
+puts [format "outline: %d cells, %.1f um2 x %.2f / %.1f um2 = %.1f%% utilization in the strip, planned %.0f%%, at most %.0f%%" \
+  $cell_count $cell_area $growth $free_area [expr {100 * $strip_utilization}] [expr {100 * $utilization}] \
+  [expr {100 * $utilization_limit}]]
+puts [format "outline: die %.3f x %.3f um (1:%.3f), %.0f um2" \
+  $die_width $die_height [expr {$die_height / $die_width}] [expr {$die_width * $die_height}]]
+if {$strip_rows < $sram_rows} {
+  utl::error FLW 62 [format "the strip has %.1f um of rows, and the register files need %.1f um" $strip_rows $sram_rows]
+}
+if {$strip_utilization > $utilization_limit} {
+  utl::error FLW 69 [format "the strip's utilization is %.1f%%, over %.0f%%" [expr {100 * $strip_utilization}] \
+    [expr {100 * $utilization_limit}]]
+}
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
