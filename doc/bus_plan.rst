@@ -18,9 +18,8 @@ channels between the engines carry wires alone.
 
 The die is derived from the engine's outline, the channels and the strip. Its width follows from the two columns, and
 the 1:1.8 ratio then sets the height. Whatever height the engines, the row channel and the margin leave is the strip.
-When that is less than the strip needs, the floorplan stage widens the column channel, up to 12 um, and stops if even
-that is not enough. The figures below are for the current engine outline. The floorplan stage prints the same
-derivation (lines beginning with ``outline:``) whenever the engine changes.
+The outline is frozen, so the strip takes whatever utilization its cells need, and the floorplan stage stops above 60%.
+The floorplan stage prints the derivation (lines beginning with ``outline:``) in every build.
 
 .. list-table::
    :header-rows: 1

@@ -270,12 +270,14 @@ Top outline
    * - Height, 1.8 x width on the row grid
      - 328.320 um
    * - Strip, 328.320 - 2 x 127.980 - 4.32 - 1.08
-     - 66.96 um (64.4 um needed)
+     - 66.96 um, 64.8 um of rows
    * - Die area
      - 59,854 um2
 
-The strip needs the top's cell area (3,976 um2 after synthesis) times 1.3 for scan flip-flops, port buffers and repair, at
-55% of its rows, plus the scoreboard SRAMs. The 1,685 ports share the south edge on M3, M5 and M7, because one layer at two
+The strip was planned for the top's cell area times 1.3 for scan flip-flops, port buffers and repair, at 55% of its rows,
+plus the scoreboard SRAMs. The frozen outline was derived from 3,976 um2 of cells after synthesis. At the current RTL the
+top has 4,410.6 um2 (24,752 cells), which fills the strip's 9,859.6 um2 free for cells to 58.2% by the same rule. The
+floorplan stage keeps the outline and stops above 60%. The 1,685 ports share the south edge on M3, M5 and M7, because one layer at two
 tracks a pin would leave only 5% spare.
 
 Power
