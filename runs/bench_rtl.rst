@@ -595,3 +595,68 @@ The after column of the mutant rows is a second run of the same commands on the 
 Coverage was run once, with ``--only design,bench,coverage``, and its before column is the record above. No survivor was
 planted by hand in a copy of the RTL, since no test was added, and the mutant check's own runs show that all eleven runs
 pass with each of them. Lock, gate-level simulation and the engine's coverage were not run.
+
+Skid depth and the stream run
+-----------------------------
+
+A port that streams two-beat lines to idle engines dropped ``rsp_ready`` one edge in seven. The skid raised
+``rsp_ready`` only while ``count + stage_busy + look_busy + pin_busy + rsp_ready + 1`` was at most its depth of six, set
+before the pin register of DR-19 added a beat in flight. A first beat held for its second (DR-18) then filled it. The
+new run ``stream`` sends 100 two-beat lines, raw or compressed at random, back to back from port 0 alone to the four
+engines in turn, from port 1 alone, and from both ports together to two engines each, with 32 credits on every egress
+port. It fails on any edge of a stream at which no beat is taken. On the unchanged RTL it failed::
+
+    fail run/test=stream: BENCH FAIL stream: rsp_ready of port 0 low or no beat taken in 33 of 232 edges: 111111011111101111110111111011111101111110111111011111101111
+
+With seven entries (DR-20) each port took 199 beats in 199 edges, in each of the three cases.
+
+The ``mix`` case's port hold waited for port q to back up behind its raw lines before port p sent its one-beat lines.
+That happened only through this fault. With seven entries port q streamed its raw lines at the engine's rate and never
+backed up, and the host's 64 order slots of the engine, 56 of them held by the fill, left no slot for more raw lines,
+so the case stopped: ``port hold: response port 1 did not back up behind engine 1``. The case now sends 32 fill lines
+and waits until port q has taken a beat on eight edges in a row after the fill, so that the engine's input bus is taken
+every cycle when port p's lines arrive. Port p must take seven lines before ``rsp_ready`` stays low, with the pause
+after the sixth, and took 11 and 10::
+
+    [3926] mix: port 0 took 11 one-beat lines before rsp_ready stayed low, longest low run 2: BBBBBBHHHBBBBLBLLBLLBLLB
+    [4236] mix: port 1 took 10 one-beat lines before rsp_ready stayed low, longest low run 2: BBBBBBHHHBBBBLLBLLBLLBLLB
+
+``signoff run signoff/dcu_top.toml --only lock,design,bench,coverage,mutants -j 8`` and the same for the engine with
+``-j 4`` passed every item, with the twelve runs of each bench passing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Before (record above)
+     - After
+   * - Runs of the design's bench
+     - 11, all pass
+     - 12, all pass
+   * - Top, coverage of lines and branches
+     - 100% of 739 and 288
+     - 100% of 739 and 288
+   * - Top, caught over all modules
+     - 29 of 30 (survivor 3)
+     - 29 of 30 (survivor 3), 28 by the design's bench alone
+   * - Top, caught in control logic
+     - 17 of 20 (survivors 91, 100 and 108)
+     - 16 of 20 (survivors 91, 97, 101 and 109)
+   * - Engine, coverage of lines and branches
+     - not run in the record above
+     - 100% of 472 and 202
+   * - Engine, caught over all modules
+     - 27 of 30 (survivors 1, 4 and 23)
+     - 28 of 30 (survivors 4 and 23), 2 more proved equivalent
+   * - Engine, caught in control logic
+     - 17 of 20 (survivors 91, 97 and 103)
+     - 17 of 20 (survivors 91, 97 and 103), 1 more proved equivalent
+
+Top 101 is the decoder mutant listed above as top 100 and top 109 the bridge mutant listed as top 108, drawn under new
+numbers. Top 3 is the ``look_busy`` mutant above, whose reason stands. Top 97 is new in the draw:
+``commit & (write_index == i)`` stuck at 1 as the load condition of ``entry_close_raw`` in ``u_skid0``, so every
+entry's close flag follows the response port's ``close_raw`` at every edge. The flag reaches the engine only as
+``in_raw`` of a closing beat, which is always a line's second beat, and the decoder takes a line's raw flag from its
+first beat (``line_raw``, loaded at the start of the line). The second beat's flag feeds no output, so no test at the
+ports can see the mutant. This was found by reading the RTL and is not proved. The engine's survivors are those of the
+records above.
