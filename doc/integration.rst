@@ -370,7 +370,9 @@ the power (69.8 of each engine's 88.7 mW on the workload) and their Liberty powe
 Open misses
 -----------
 
-The block is not signed off. The miss below is not listed in ``signoff/pending``, which is empty, so sign-off of the top fails on it.
+The block is not signed off. ``signoff/pending`` lists the engine's utilization, which is the project's own figure. The
+top has no routed database from the latest clean build (``runs/signoff_db1fc70.rst``), so the misses below are those
+seen up to its ECO.
 
 .. list-table::
    :header-rows: 1
@@ -378,24 +380,28 @@ The block is not signed off. The miss below is not listed in ``signoff/pending``
    * - Level
      - Check
      - Miss
+   * - ``dcu_engine``
+     - Starting utilization
+     - 47.2% (46.8% with the keep-outs as placed) against 52%, because the frozen outline was derived with the budgeted
+       hold buffers counted as cells (the specification's engine outline section)
    * - ``dcu_top``
      - Clock slew at TT, both modes
      - 90.7 ps against 60 ps on 6 of 9,546 clock pins, at ``u_distributor/g_engine[2].u_queue/stored1[163]``, in the
        clean build whose top came from commit 276e043 (``runs/signoff_5b7aaf5.rst``); sign-off judges clock slew at TT
-       only. The ECO now splits every clock net over 50 ps at TT on the routed extraction (commit 7dcf0be). In the
-       clean build at 5401a8d it split three nets (worst 96.6 ps), but that build's ECO route kept one marker, so the
-       split's effect on the routed top was not measured (``runs/signoff_5401a8d.rst``)
+       only. The ECO splits every clock net over 50 ps at TT on the routed extraction: three nets in the build at
+       5401a8d (worst 96.6 ps) and one in the build at db1fc70 (167.1 ps). Neither build gave a routed top, so the
+       split's effect on the routed top was not measured
    * - ``dcu_top``
      - Routing
-     - One M3 spacing marker between ``u_rsp0/_0165_`` (a scan connection of response port 0's pin registers) and
-       VSS at (50.03, 4.30) um, left by the detailed route and by every ECO route attempt of the clean build at
-       5401a8d, so that build has no routed top (``runs/signoff_5401a8d.rst``)
+     - The detailed route of the build at db1fc70 left one M4 end-of-line marker by scoreboard register file
+       ``g_copy[0].g_bank[0]``, and its ECO route stopped twice on pins without an access point (DRT-1231) and was still
+       in its third attempt when the run was stopped. The build at 5401a8d kept one M3 spacing marker to VSS through every
+       attempt (``runs/signoff_5401a8d.rst``)
 
 The setup miss of the build at 2c74643 (-15.1 ps) is closed in that build (+22.2 ps at SS), and flat timing passes at SS
 and FF in both modes with every boundary check inside the engine's budgets, whose earliest times were lowered from the
 2c74643 layout (see the specification's partition budgets).
 
-The figures in the open-miss list come from that build, whose engine meets its sign-off (setup +36.7 ps, hold
-+11.3 ps, drop 0.390%). Other figures on this page cite the build named beside them, and some still come from earlier
-builds. Time the block flat with the engine's views before you sign off the
+The engine of the build at db1fc70 meets its sign-off (setup +36.7 ps, hold +11.3 ps, drop 0.390%), also under the
+release bars. Other figures on this page cite the build named beside them, and some still come from earlier builds. Time the block flat with the engine's views before you sign off the
 chip.

@@ -423,3 +423,14 @@ measured there.
      - 0 (top, global route)
      - engine 0; top 1 (M3 spacing, ``u_rsp0/_0165_`` to VSS)
      - engine 4,029 um2 of cells
+   * - :doc:`signoff_db1fc70`
+     - engine, top
+     - ``make signoff`` from a clean checkout at db1fc70 (seven skid entries, frozen top outline): engine SIGNOFF
+       PASS, also with ``--release`` (29 passed); the top's route left one M4 marker by a scoreboard register file, and
+       its ECO route was in its third attempt after two DRT-1231 stops when the run was stopped, so no routed top
+     - engine +36.7 (sign-off); top +2.3 (ECO estimate)
+     - 0
+     - engine +11.3 (sign-off); top +6.7 (ECO estimate, FF)
+     - 0 (top, global route)
+     - engine 0; top 1 (M4 end-of-line keep-out, ``u_scoreboard/g_copy[0].read_data[31]``)
+     - engine 4,029 um2 of cells; top 24,752 cells after synthesis, strip at 58.2%

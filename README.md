@@ -9,46 +9,55 @@ SRAMs) placed four times under a top level (`dcu_top`, four SRAMs).
 
 <img src="runs/release_1_0_top.png" width="180" alt="Routed top level of release 1.0: the strip with its register files at the south edge, the near engines under the far engines' M7 buses, and the far engines">
 
-The design is not signed off. The latest clean `make signoff` ran at 5401a8d, with the top's ECO stage and all
-after it at 3ce5c18 ([signoff_5401a8d](runs/signoff_5401a8d.rst)). The engine gives SIGNOFF PASS, also under the
-release bars (29 passed). The top's detailed route left one M3 spacing marker between a scan net of response port 0's
-pin registers and VSS by the south edge, and its ECO route, which cleared and laid that net again, kept the same marker
-to its 43rd iteration, so that build has no routed top and no sign-off of the top. Its ECO ran the TT clock split on
-three nets (worst 96.6 ps) and repaired setup to +32.2 ps at SS, with hold +5.8 ps at FF.
+The design is not signed off. The latest clean `make signoff` ran at db1fc70 ([signoff_db1fc70](runs/signoff_db1fc70.rst)).
+Its RTL gives each response port a skid of seven beats, so a port that streams two-beat lines to idle engines keeps
+`rsp_ready` high (DR-20 in the design review). The engine gives SIGNOFF PASS, also under the release bars (29 passed).
+The top's detailed route left one M4 end-of-line marker beside a scoreboard register file, which it hands on to the
+ECO route. The ECO repaired setup to +2.3 ps at SS on its own extraction (hold +6.7 ps at FF), but its route stopped
+twice on pins without an access point (DRT-1231) and was still in its third attempt when the run was stopped, so this
+build has no routed top and no sign-off of the top.
+
+The engine's starting utilization is 47.2% by the specification's definition (cells over the core less the SRAMs and
+their keep-outs), against 52%. The frozen outline was derived with the budgeted hold buffers counted as cells, and the
+miss is listed in `signoff/pending`. The engine's hand-off SDC files, one for each mode and corner, carry their port
+budgets and are read outside the checkout by `make handoff`.
 
 Release 1.0 is commit b75ef06, built by `make signoff` from a clean checkout ([release_1_0](runs/release_1_0.rst)). Its
-engine gives SIGNOFF PASS, also under the release bars, and its top SIGNOFF OPEN on four pins over the slew limit; the
+engine gives SIGNOFF PASS, also under the release bars, and its top SIGNOFF OPEN on four pins over the slew limit. The
 bus plan and flat timing checks failed on it. Every build since is listed, with its record, in the run table
-([index](runs/index.rst)).
+([index](runs/index.rst)). No ECO script or patch of an earlier layout stands apart from the flow, so none has to be run
+at another commit.
 
 ## Targets and measured results
 
-The middle columns give the clean build at 5401a8d and 3ce5c18 ([signoff_5401a8d](runs/signoff_5401a8d.rst)) and
-release 1.0 ([release_1_0](runs/release_1_0.rst)). Figures that include the SRAMs rest on their typical-only views and
-are estimates.
+The middle column gives the clean build at db1fc70 ([signoff_db1fc70](runs/signoff_db1fc70.rst)), the right one release
+1.0 ([release_1_0](runs/release_1_0.rst)). Figures that include the SRAMs rest on their typical-only views and are
+estimates.
 
-| Target | Bar | 5401a8d / 3ce5c18 | Release 1.0 (b75ef06) |
+| Target | Bar | db1fc70 | Release 1.0 (b75ef06) |
 |---|---|---|---|
 | Setup, engine (routed, sign-off, func SS) | 0 ps | +36.7 ps | +42.3 ps |
 | Hold, engine (routed, sign-off, FF and shift) | 0 ps | +11.3 ps | +4.4 ps |
-| Setup, top (routed, sign-off, func SS) | 0 ps | not run (no routed top), ECO estimate +32.2 ps | +12.0 ps |
-| Hold, top (routed, sign-off, FF, both modes) | 0 ps | not run (no routed top), ECO estimate +5.8 ps at FF | +6.4 ps |
+| Setup, top (routed, sign-off, func SS) | 0 ps | not run (no routed top); ECO estimate +2.3 ps | +12.0 ps |
+| Hold, top (routed, sign-off, FF, both modes) | 0 ps | not run (no routed top); ECO estimate +6.7 ps at FF | +6.4 ps |
 | Flat setup and hold, with every boundary check within the engine's budget | 0 ps | not run (no routed top) | setup +12.0 ps, hold +6.4 ps; early boundary checks outside the budget by up to 32.5 ps (fail) |
 | Slew | 0.32 ns | engine no pin over; top not run (ECO estimate: no pin over) | engine no pin over; top 4 pins over at SS, worst 0.369 ns |
-| Clock slew at registers' clock pins (sign-off judges TT only) | 60 ps | engine 20.6 ps; top not run; 96.6 ps at TT before the ECO's split | met at both levels |
+| Clock slew at registers' clock pins (sign-off judges TT only) | 60 ps | engine 20.6 ps; top not run; 167.1 ps at TT before the ECO's split | met at both levels |
 | SLVT share | at most 28% of cells | not run (no routed top) | engine 17.1%, top 16.4% |
-| Engine utilization at its floorplan | 52% | 52.0% (the floorplan is unchanged) | 52.0% |
-| Channels between engines | at most 12 um | not run (no routed top) | 2.136 um (columns), 4.320 um (rows) |
+| Engine utilization at its floorplan | 52% | 47.2% (miss, listed; 46.8% with the keep-outs as placed) | 47.2% by the same outline |
+| Top strip utilization (planned 55%) | at most 60% | 58.2% at the frozen outline | not measured |
+| Channels between engines | at most 12 um | 2.16 um (columns) and 4.32 um (rows) set by the floorplan stage; check not run (no routed top) | 2.136 um (columns), 4.320 um (rows) |
 | Static IR drop, engine | 0.5% | 0.390% (sign-off) | 0.425% (sign-off) |
 | Static IR drop, top grid | 2.5% | not run (no routed top) | 2.425% (sign-off), 1.370% at the specified SRAM power |
 | DRC, LVS | no error | engine pass; top not run | pass at both levels |
 | Bus plan against the routed top | match | not run (no routed top) | fail |
 | Latency, every engine | at most 22 cycles | 19 cycles on the RTL and the engine's netlist (sign-off); routed netlists not run | 19 cycles on the RTL and on the routed netlists |
 | Throughput | W/4 = 2 lines a cycle | 2,000 lines per 1,000 cycles on the RTL (sign-off); routed netlists not run | 2,000 lines per 1,000 cycles, RTL and routed netlists |
+| Response port streaming two-beat lines to idle engines | a beat every cycle | 199 beats in 199 edges on each port, alone and together (RTL, `test=stream`) | not tested (one edge in seven lost) |
 | Engine cells | 22,000 planned | 24,624 (W = 8, [trial_synthesis](runs/trial_synthesis.rst)) | 24,624 |
-| Top cells | 14,000 planned | not read in this build | 23,372 after synthesis |
-| Coverage of the RTL | 90% of lines and branches | 100% of lines and branches ([bench_rtl](runs/bench_rtl.rst)) | 100% |
-| Mutants | 26 of 30, 14 of 20 in control | engine 27 of 30, 17 of 20 (survivors 1, 4, 23; 91, 97, 103); top 29 of 30, 17 of 20 (survivors 3, 91, 100, 108) | engine 27 of 30, top 29 of 30 |
+| Top cells | 14,000 planned | 24,752 after synthesis | 23,372 after synthesis |
+| Coverage of the RTL | 90% of lines and branches | 100% of lines and branches, both levels ([bench_rtl](runs/bench_rtl.rst)) | 100% |
+| Mutants | 26 of 30, 14 of 20 in control | engine 28 of 30, 17 of 20 (survivors 4, 23; 91, 97, 103); top 29 of 30, 16 of 20 (survivors 3; 91, 97, 101, 109) | engine 27 of 30, top 29 of 30 |
 | Scan shift, every chain | pass | not run (no routed top) | pass |
 | Four-state reset | no unknown control output | RTL pass; routed netlists not run | pass |
 | Sign-off | SIGNOFF PASS at every level | engine SIGNOFF PASS, also with `--release`; top not run | engine SIGNOFF PASS; top SIGNOFF OPEN |
@@ -74,7 +83,7 @@ The project needs these installed tools, and copies none of their files:
 `make check` is the test that CI runs (`.ci/run`). It runs the reference model's self-check, the testbench and the lock on both levels, coverage and
 mutants, the engine's flow through detailed placement with its checks (unconstrained endpoints, constraints that
 match nothing, illegal macros, open supply pins, and the floorplan and scan targets), the top's synthesis, the engine's views
-and the early sign-off of both levels. On a clean checkout with an empty HOME it passed at commit 404459f in 574 s.
+and the early sign-off of both levels. On a clean checkout with an empty HOME it passed at commit 9536952 in about 11 minutes, beside a routing run.
 
 ## Make targets
 
@@ -100,7 +109,7 @@ and the early sign-off of both levels. On a clean checkout with an empty HOME it
 | `make check-gatesim-netlists` | The bench's latency, workload and credits tests on the routed top's netlist with the routed engine's netlist in all four places (Verilator, about half an hour) |
 | `make check-ir` | The static drop of both routed levels at the specified SRAM power, after their sign-off runs |
 | `make layout-checks` | Channels and utilization, the bus plan against the routed top, and flat timing |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels, with the pin order, into `build/handoff` |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels (the engine's for each mode and corner, with its budgets), with the pin order, into `build/handoff`, and reads each engine SDC file outside the checkout |
 | `make pin-order` | Writes `doc/pin_order.csv` from the routed databases (generated, committed) |
 | `make check-pin-order` | Holds the routed pin order against the specification's order and the committed table |
 
