@@ -67,6 +67,12 @@ each engine file in a session of its own in an empty folder outside the checkout
 engine's netlist and SPEF of the same corner. It fails unless every port but the clocks has a minimum and a maximum delay
 and, in the functional mode, a timed path from or to each port group.
 
+In the ``shift`` mode OpenSTA (the ``sta`` and ``openroad`` sessions of the flow and of ``make handoff``) passes no
+clock edge through a clock gate whose ``SE`` is held at 1, so it leaves the registers behind the engine's clock gates
+untimed there. In the engine of the clean build at 22e13a0, 1,633 of its 3,875 registers have no timed path from their
+clock pin in an OpenROAD session of the ``shift`` file, and the same 1,633 take their clock from a clock gate (counted on
+its final database). The installed ``signoff`` times them in both modes.
+
 Clocks
 ------
 
