@@ -377,8 +377,8 @@ Open misses
 -----------
 
 The block is not signed off. ``signoff/pending`` lists the engine's utilization, which is the project's own figure. The
-top has no routed database from the latest clean build (``runs/signoff_db1fc70.rst``), so the misses below are those
-seen up to its ECO.
+misses below are those of the latest clean build (``runs/signoff_22e13a0.rst``), whose top routed clean and gives
+SIGNOFF FAIL on slack, clocks and electrical.
 
 .. list-table::
    :header-rows: 1
@@ -391,23 +391,23 @@ seen up to its ECO.
      - 47.2% (46.8% with the keep-outs as placed) against 52%, because the frozen outline was derived with the budgeted
        hold buffers counted as cells (the specification's engine outline section)
    * - ``dcu_top``
-     - Clock slew at TT, both modes
-     - 90.7 ps against 60 ps on 6 of 9,546 clock pins, at ``u_distributor/g_engine[2].u_queue/stored1[163]``, in the
-       clean build whose top came from commit 276e043 (``runs/signoff_5b7aaf5.rst``); sign-off judges clock slew at TT
-       only. The ECO splits every clock net over 50 ps at TT on the routed extraction: three nets in the build at
-       5401a8d (worst 96.6 ps) and one in the build at db1fc70 (167.1 ps). Neither build gave a routed top, so the
-       split's effect on the routed top was not measured
+     - Setup at SS
+     - -130.8 ps, 978 of 21,668 endpoints, worst ``u_skid0/read_index[1]`` to ``u_distributor/g_engine[3].bus_payload[162]``.
+       The ECO read +17.5 ps; its route laid the net of the buffer it added at the skid end (``u_distributor/rebuffer10635``)
+       with 195.8 um of wire, 125 um of it on M2 and M3, for a 105 um span, and the engine 3 queue's 59-load buffer net
+       with 130 um, 96 um on M2 and M3
    * - ``dcu_top``
-     - Routing
-     - The detailed route of the build at db1fc70 left one M4 end-of-line marker by scoreboard register file
-       ``g_copy[0].g_bank[0]``, and its ECO route stopped twice on pins without an access point (DRT-1231) and was still
-       in its third attempt when the run was stopped. The build at 5401a8d kept one M3 spacing marker to VSS through every
-       attempt (``runs/signoff_5401a8d.rst``)
+     - Slew
+     - 4 pins over 0.32 ns at SS, worst 0.402 ns at a scoreboard hold buffer and 0.352 ns at the end of that skid net
+   * - ``dcu_top``
+     - Clock slew at TT, port skew, hold at FF
+     - 185.5 ps against 60 ps at ``u_egress3/eg_data[0]``, whose clock then arrives 85.0 ps after the mean (44.4 ps
+       allowed), and -10.2 ps of hold from ``scan_in[1]`` to its scan input. The ECO's split of
+       ``clknet_2_1_0_u_egress3/data_clk`` (59.3 ps on the routed extraction) moved five registers beside the buffer and
+       left this one, 75 um away, on the old buffer, whose net its route laid again with 198.7 um of wire
 
-The setup miss of the build at 2c74643 (-15.1 ps) is closed in that build (+22.2 ps at SS), and flat timing passes at SS
-and FF in both modes with every boundary check inside the engine's budgets, whose earliest times were lowered from the
-2c74643 layout (see the specification's partition budgets).
-
-The engine of the build at db1fc70 meets its sign-off (setup +36.7 ps, hold +11.3 ps, drop 0.390%), also under the
-release bars. Other figures on this page cite the build named beside them, and some still come from earlier builds. Time the block flat with the engine's views before you sign off the
+The engine of this build meets its sign-off (setup +36.7 ps, hold +11.3 ps, drop 0.390%), also under the release bars.
+Flat timing of this build fails on the same setup and hold misses, and its early boundary checks fall outside the
+engine's budget by up to 8.9 ps. Other figures on this page cite the build named beside them, and some still come from
+earlier builds. Time the block flat with the engine's views before you sign off the
 chip.

@@ -434,3 +434,14 @@ measured there.
      - 0 (top, global route)
      - engine 0; top 1 (M4 end-of-line keep-out, ``u_scoreboard/g_copy[0].read_data[31]``)
      - engine 4,029 um2 of cells; top 24,752 cells after synthesis, strip at 58.2%
+   * - :doc:`signoff_22e13a0`
+     - engine, top
+     - ``make signoff`` from a clean checkout at 22e13a0 (RTL and flow of db1fc70): engine SIGNOFF PASS, also with
+       ``--release`` (29 passed); top routed clean (ECO route clean at its third attempt after two DRT-1231 stops),
+       SIGNOFF FAIL on slack, clocks and electrical, from two ECO-changed nets and one split clock net routed long
+     - engine +36.7 (sign-off); top -130.8 (sign-off), -47.7 at global route, +17.5 (ECO estimate)
+     - top -30,291.9 (sign-off, 978 endpoints)
+     - engine +11.3 (sign-off); top -10.2 (sign-off, FF, ``scan_in[1]`` to ``u_egress3/eg_data[0]``)
+     - 0 (top, global route)
+     - 0 at both levels (sign-off)
+     - engine 4,029 um2 of cells; top 6,027.8 um2 of cells, wire 549,021 um

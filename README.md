@@ -9,13 +9,13 @@ SRAMs) placed four times under a top level (`dcu_top`, four SRAMs).
 
 <img src="runs/release_1_0_top.png" width="180" alt="Routed top level of release 1.0: the strip with its register files at the south edge, the near engines under the far engines' M7 buses, and the far engines">
 
-The design is not signed off. The latest clean `make signoff` ran at db1fc70 ([signoff_db1fc70](runs/signoff_db1fc70.rst)).
+The design is not signed off. The latest clean `make signoff` ran at 22e13a0 ([signoff_22e13a0](runs/signoff_22e13a0.rst)).
 Its RTL gives each response port a skid of seven beats, so a port that streams two-beat lines to idle engines keeps
 `rsp_ready` high (DR-20 in the design review). The engine gives SIGNOFF PASS, also under the release bars (29 passed).
-The top's detailed route left one M4 end-of-line marker beside a scoreboard register file, which it hands on to the
-ECO route. The ECO repaired setup to +2.3 ps at SS on its own extraction (hold +6.7 ps at FF), but its route stopped
-twice on pins without an access point (DRT-1231) and was still in its third attempt when the run was stopped, so this
-build has no routed top and no sign-off of the top.
+The top routed clean, but gives SIGNOFF FAIL on slack, clocks and electrical: setup -130.8 ps at SS and hold -10.2 ps at
+FF, a clock slew of 185.5 ps at TT at one egress register and four pins over the slew limit. The ECO had read +17.5 ps;
+its route laid two of the nets it changed and one clock net that it split far longer than its estimate, on M2 and M3,
+and the flow reads no extraction of that route back before the finish stage.
 
 The engine's starting utilization is 47.2% by the specification's definition (cells over the core less the SRAMs and
 their keep-outs), against 52%. The frozen outline was derived with the budgeted hold buffers counted as cells, and the
@@ -30,27 +30,27 @@ at another commit.
 
 ## Targets and measured results
 
-The middle column gives the clean build at db1fc70 ([signoff_db1fc70](runs/signoff_db1fc70.rst)), the right one release
+The middle column gives the clean build at 22e13a0 ([signoff_22e13a0](runs/signoff_22e13a0.rst)), the right one release
 1.0 ([release_1_0](runs/release_1_0.rst)). Figures that include the SRAMs rest on their typical-only views and are
 estimates.
 
-| Target | Bar | db1fc70 | Release 1.0 (b75ef06) |
+| Target | Bar | 22e13a0 | Release 1.0 (b75ef06) |
 |---|---|---|---|
 | Setup, engine (routed, sign-off, func SS) | 0 ps | +36.7 ps | +42.3 ps |
 | Hold, engine (routed, sign-off, FF and shift) | 0 ps | +11.3 ps | +4.4 ps |
-| Setup, top (routed, sign-off, func SS) | 0 ps | not run (no routed top); ECO estimate +2.3 ps | +12.0 ps |
-| Hold, top (routed, sign-off, FF, both modes) | 0 ps | not run (no routed top); ECO estimate +6.7 ps at FF | +6.4 ps |
-| Flat setup and hold, with every boundary check within the engine's budget | 0 ps | not run (no routed top) | setup +12.0 ps, hold +6.4 ps; early boundary checks outside the budget by up to 32.5 ps (fail) |
-| Slew | 0.32 ns | engine no pin over; top not run (ECO estimate: no pin over) | engine no pin over; top 4 pins over at SS, worst 0.369 ns |
-| Clock slew at registers' clock pins (sign-off judges TT only) | 60 ps | engine 20.6 ps; top not run; 167.1 ps at TT before the ECO's split | met at both levels |
-| SLVT share | at most 28% of cells | not run (no routed top) | engine 17.1%, top 16.4% |
+| Setup, top (routed, sign-off, func SS) | 0 ps | -130.8 ps (fail; 978 endpoints, ECO estimate +17.5 ps) | +12.0 ps |
+| Hold, top (routed, sign-off, FF, both modes) | 0 ps | -10.2 ps at FF (fail; one scan input at `u_egress3/eg_data[0]`) | +6.4 ps |
+| Flat setup and hold, with every boundary check within the engine's budget | 0 ps | setup -130.8 ps, hold -10.2 ps; early boundary checks outside the budget by up to 8.9 ps (fail) | setup +12.0 ps, hold +6.4 ps; early boundary checks outside the budget by up to 32.5 ps (fail) |
+| Slew | 0.32 ns | engine no pin over; top 4 pins over at SS, worst 0.402 ns (fail) | engine no pin over; top 4 pins over at SS, worst 0.369 ns |
+| Clock slew at registers' clock pins (sign-off judges TT only) | 60 ps | engine 20.6 ps; top 185.5 ps at TT at `u_egress3/eg_data[0]` (fail, also port skew 85.0 ps against 44.4 ps) | met at both levels |
+| SLVT share | at most 28% of cells | engine 17.1%, top 18.0% | engine 17.1%, top 16.4% |
 | Engine utilization at its floorplan | 52% | 47.2% (miss, listed; 46.8% with the keep-outs as placed) | 47.2% by the same outline |
 | Top strip utilization (planned 55%) | at most 60% | 58.2% at the frozen outline | not measured |
-| Channels between engines | at most 12 um | 2.16 um (columns) and 4.32 um (rows) set by the floorplan stage; check not run (no routed top) | 2.136 um (columns), 4.320 um (rows) |
+| Channels between engines | at most 12 um | 2.16 um (columns) and 4.32 um (rows) (check passes) | 2.136 um (columns), 4.320 um (rows) |
 | Static IR drop, engine | 0.5% | 0.390% (sign-off) | 0.425% (sign-off) |
-| Static IR drop, top grid | 2.5% | not run (no routed top) | 2.425% (sign-off), 1.370% at the specified SRAM power |
-| DRC, LVS | no error | engine pass; top not run | pass at both levels |
-| Bus plan against the routed top | match | not run (no routed top) | fail |
+| Static IR drop, top grid | 2.5% | 2.428% (sign-off, estimate); at the specified SRAM power not run | 2.425% (sign-off), 1.370% at the specified SRAM power |
+| DRC, LVS | no error | pass at both levels | pass at both levels |
+| Bus plan against the routed top | match | 30 of 30 pass | fail |
 | Latency, every engine | at most 22 cycles | 19 cycles on the RTL and the engine's netlist (sign-off); routed netlists not run | 19 cycles on the RTL and on the routed netlists |
 | Throughput | W/4 = 2 lines a cycle | 2,000 lines per 1,000 cycles on the RTL (sign-off); routed netlists not run | 2,000 lines per 1,000 cycles, RTL and routed netlists |
 | Response port streaming two-beat lines to idle engines | a beat every cycle | 199 beats in 199 edges on each port, alone and together (RTL, `test=stream`) | not tested (one edge in seven lost) |
@@ -58,9 +58,9 @@ estimates.
 | Top cells | 14,000 planned | 24,752 after synthesis | 23,372 after synthesis |
 | Coverage of the RTL | 90% of lines and branches | 100% of lines and branches, both levels ([bench_rtl](runs/bench_rtl.rst)) | 100% |
 | Mutants | 26 of 30, 14 of 20 in control | engine 28 of 30, 17 of 20 (survivors 4, 23; 91, 97, 103); top 29 of 30, 16 of 20 (survivors 3; 91, 97, 101, 109) | engine 27 of 30, top 29 of 30 |
-| Scan shift, every chain | pass | not run (no routed top) | pass |
-| Four-state reset | no unknown control output | RTL pass; routed netlists not run | pass |
-| Sign-off | SIGNOFF PASS at every level | engine SIGNOFF PASS, also with `--release`; top not run | engine SIGNOFF PASS; top SIGNOFF OPEN |
+| Scan shift, every chain | pass | pass at both levels | pass |
+| Four-state reset | no unknown control output | RTL and routed netlists pass | pass |
+| Sign-off | SIGNOFF PASS at every level | engine SIGNOFF PASS, also with `--release`; top SIGNOFF FAIL (slack, clocks, electrical) | engine SIGNOFF PASS; top SIGNOFF OPEN |
 
 The die is 182.304 x 328.320 um (59,854 um2), with engines of 88.992 x 127.980 um.
 
