@@ -1,12 +1,39 @@
 # Clock net splitting for slew
 
 # Split each clock net that clock_slew.tcl listed
-# The net's driver is copied: its loads are cut in two by location, the copy
-# takes one half and stands at its middle, and the driver moves to the middle
-# of the other (a driver whose placement is fixed stays, with the nearer half). The copy takes the driver's inputs (the clock, enable and test
+# The net's driver is copied: its loads are cut in two groups at their widest
+# gap, the copy takes one group and stands at its middle, and the driver moves
+# to the middle of the other (a driver whose placement is fixed stays, with the
+# nearer group). The copy takes the driver's inputs (the clock, enable and test
 # enable of a clock gate, or a buffer's input), so every register keeps its
 # clock. Returns a dict of the cells placed anew, which legalization must move.
 source [file join [file dirname [info script]] .. scripts clock_gates.tcl]
+
+# Cut the loads in two where they lie farthest apart
+# Sorted along the longer side of their box, the loads are cut at the widest
+# gap between neighbours, so that a far load gets a driver of its own instead of
+# drawing one group's driver across the gap. In the clean build at 22e13a0 a cut
+# into equal halves left u_egress3/eg_data[0], 75 um from the net's nine other
+# loads, on the driver beside them; the ECO route laid that net with 198.7 um of
+# wire, and sign-off read 185.5 ps of clock slew at TT at the register.
+proc split_at_gap {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $sinks]
+  set cut 1
+  set widest -1
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set gap [expr {[lindex $sorted $i $index] - [lindex $sorted [expr {$i - 1}] $index]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  return [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]]
+}
 
 proc split_slow_clock_nets {block split_file} {
   if {![file exists $split_file]} {
@@ -35,8 +62,8 @@ proc split_slow_clock_nets {block split_file} {
       puts "clock split: $net_name has [llength $sinks] load, left unsplit"
       continue
     }
-    lassign [split_sinks $sinks [expr {([llength $sinks] + 1) / 2}]] kept moved
-    # A driver whose placement is fixed stays, and keeps the half nearer to it.
+    lassign [split_at_gap $sinks] kept moved
+    # A driver whose placement is fixed stays, and keeps the group nearer to it.
     set fixed [expr {[$driver getPlacementStatus] ne "PLACED"}]
     if {$fixed} {
       set box [$driver getBBox]

@@ -167,7 +167,13 @@ report_slew_misses "after sizing" $reports/eco_slew_sizing.rpt
 # same database reached +30.5 ps (4 buffers, 9 cells resized, 86 nets changed).
 repair_timing -setup -setup_margin 30 -repair_tns 100 -skip_pin_swap \
   -skip_buffer_removal -skip_gate_cloning -skip_last_gasp -verbose
-repair_hold 5 -max_buffer_percent 5
+# Hold is repaired with buffers alone, not with the delay cells (HB1xp67 to
+# HB4xp67) that the stages before use: a cell of 0.67 drive on a net that the
+# ECO route lays anew can drive more wire than its estimate. In the clean
+# build at 22e13a0 u_scoreboard/g_copy[0].g_bank[1].u_sram/hold12852, an
+# HB4xp67 into a register file's address pin, read 402 ps of slew at sign-off
+# on 12.1 fF of wire, where the estimate gave 6.3 fF.
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -verbose
 report_corners "after repair"
 report_port_skew
 report_slew_misses "after the repair" $reports/eco_slew_after.rpt
@@ -183,7 +189,25 @@ foreach {name master} $placed {
     lappend locked $inst
   }
 }
+# Each cell that legalization moves more than 5 um is listed, since its nets
+# then run farther than the repair estimated.
+set wanted {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend wanted $inst {*}[$inst getOrigin]
+  }
+}
 detailed_placement
+set far 0
+foreach {inst x y} $wanted {
+  lassign [$inst getOrigin] new_x new_y
+  set moved [expr {(abs($new_x - $x) + abs($new_y - $y)) / double($dbu)}]
+  if {$moved > 5} {
+    puts [format "eco: legalization moved %s (%s) %.1f um" [$inst getName] [[$inst getMaster] getName] $moved]
+    incr far
+  }
+}
+puts "eco: $far cells moved more than 5 um in legalization"
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -192,6 +216,7 @@ check_placement -verbose
 # Clear the wires of the changed nets
 set pins_after [net_pins $block]
 set changed 0
+set changed_names {}
 dict for {name items} $pins_after {
   if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq $items} continue
   set wire [[$block findNet $name] getWire]
@@ -199,6 +224,7 @@ dict for {name items} $pins_after {
     odb::dbWire_destroy $wire
   }
   incr changed
+  lappend changed_names $name
 }
 puts "eco: $changed nets changed"
 
@@ -210,4 +236,6 @@ puts "eco: $changed nets changed"
 # leaves any overflow to the detailed router.
 global_route_engines_as_pads -end_incremental -congestion_iterations 5 -allow_congestion
 write_guides $stage_dir/9_eco.guide
+source [file join [file dirname [info script]] eco_guides.tcl]
+reuse_first_guides $block $stage_dir/route.guide $stage_dir/9_eco.guide $changed_names
 save_stage 9_eco_placed

@@ -120,7 +120,8 @@ $(TOP_DIR)/9_route.odb: $(TOP_DIR)/8_global_route.odb flow/dcu_top/route.tcl
 
 # ECO on the routed top
 # Repairs slew, setup and hold on the stage's own extraction, moves far clock
-# sinks to nearer leaves and routes the changed nets alone. The finish stage
+# sinks to nearer leaves and routes the changed nets alone, each along its
+# first global route where its pins allow (eco_guides.tcl). The finish stage
 # reads its database. make top-eco-placed stops after legalization, for a trial.
 .PHONY: top-eco top-eco-placed
 top-eco: $(TOP_DIR)/9_eco.odb
@@ -137,7 +138,7 @@ clock_slew_env = CLOCK_SLEW_ODB=$(TOP_DIR)/$(1).odb CLOCK_SLEW_SPEF=$(TOP_DIR)/$
 	CLOCK_SLEW_REPORT=$(TOP_DIR)/reports/clock_slew_$(2).rpt
 $(TOP_DIR)/9_eco_placed.odb: $(TOP_DIR)/9_route.odb $(TOP_DIR)/9_route.spef $(TOP_VIEWS)/dcu_engine_TT.lib \
 		flow/dcu_top/eco.tcl flow/dcu_top/clock_slew.tcl flow/dcu_top/clock_split.tcl flow/scripts/clock_gates.tcl \
-		flow/dcu_top/marker_moves.tcl
+		flow/dcu_top/marker_moves.tcl flow/dcu_top/eco_guides.tcl
 	$(call top_backend,9_clock_slew,flow/dcu_top/clock_slew.tcl,$(call clock_slew_env,9_route,route))
 	$(call top_backend,9_eco,flow/dcu_top/eco.tcl)
 
