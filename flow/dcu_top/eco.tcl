@@ -25,6 +25,21 @@ foreach corner $corners {
 report_corners "routed"
 report_slew_misses "as routed" $reports/eco_slew_before.rpt
 
+# The nets over the slew limit as routed
+# Their first global route is what made them slow, so they keep the ECO's
+# incremental route (eco_guides.tcl). Names are kept as OpenSTA gives them.
+set slow_nets {}
+set channel [open $reports/eco_slew_before.rpt]
+foreach {- pin} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} [read $channel]] {
+  set sta_pin [get_pins -quiet $pin]
+  set net [expr {$sta_pin eq "" ? "" : [get_nets -quiet -of_objects $sta_pin]}]
+  if {$net ne "" && [get_full_name $net] ni $slow_nets} {
+    lappend slow_nets [get_full_name $net]
+  }
+}
+close $channel
+puts "eco: [llength $slow_nets] nets over the slew limit as routed"
+
 # Record every net's pins
 # A net whose cells moved, were resized or were added loses its wire below.
 proc net_pins {block} {
@@ -237,5 +252,5 @@ puts "eco: $changed nets changed"
 global_route_engines_as_pads -end_incremental -congestion_iterations 5 -allow_congestion
 write_guides $stage_dir/9_eco.guide
 source [file join [file dirname [info script]] eco_guides.tcl]
-reuse_first_guides $block $stage_dir/route.guide $stage_dir/9_eco.guide $changed_names
+reuse_first_guides $block $stage_dir/route.guide $stage_dir/9_eco.guide $changed_names $slow_nets
 save_stage 9_eco_placed

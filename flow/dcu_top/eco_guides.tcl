@@ -14,11 +14,21 @@
 # (flow/dcu_top/route.tcl writes them to route.guide) is given those boxes
 # again, and the detailed router lays it as it did before. Nets that the ECO
 # made, and nets with a pin outside their first route, keep the incremental
-# route's boxes.
-proc reuse_first_guides {block first_guide eco_guide names} {
+# route's boxes, and so do the nets in slow_nets (OpenSTA's names), which were
+# over the slew limit as routed. In that build the five far-engine outputs
+# over the limit (338 to 352 ps) ran down the die's west channel on M3, in the
+# gcell column beside four M5 nets; laid again by the incremental route, one
+# column to the west, four of them read 115 to 257 ps at sign-off.
+proc reuse_first_guides {block first_guide eco_guide names slow_nets} {
+  set slow [dict create]
+  foreach name $slow_nets {
+    dict set slow $name 1
+  }
   set wanted [dict create]
   foreach name $names {
-    dict set wanted $name 1
+    if {![dict exists $slow [string map {\\ {}} $name]]} {
+      dict set wanted $name 1
+    }
   }
 
   # The first route's boxes of the changed nets, and the gcell's side
@@ -122,6 +132,6 @@ proc reuse_first_guides {block first_guide eco_guide names} {
     puts $channel $line
   }
   close $channel
-  puts "eco guides: [dict size $reused] of [llength $names] changed nets keep their first global route, $grown pins taken in by a grown gcell"
+  puts "eco guides: [dict size $reused] of [llength $names] changed nets keep their first global route, $grown pins taken in by a grown gcell, [expr {[llength $names] - [dict size $wanted]}] slow nets left out"
   return [dict keys $reused]
 }
