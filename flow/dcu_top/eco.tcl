@@ -12,12 +12,13 @@ set reports $stage_dir/reports
 file mkdir $reports
 
 # Read the extracted wires
-# Every net is first estimated from placement and then given its extracted
-# wire where the extraction has one, so that the resizer estimates again each
-# net it changes or adds. Without the estimate, in the clean build at 2c74643,
-# the buffer that repair_design put into u_skid0/net8542 left its new net with
-# no wire and the old net with its whole extracted wire, and the ECO read
-# +39.0 ps on a path that sign-off read at -15.1 ps.
+# Every net is estimated from placement and then read from the extraction,
+# which replaces every net's parasitics; the resizer estimates again each net
+# it changes or adds, and after each repair step the wires are written anew
+# for this session (eco_wires.tcl). In the clean build at 2c74643 the buffer
+# that repair_design put into u_skid0/net8542 left its new net with no wire
+# and the old net with its whole extracted wire, and the ECO read +39.0 ps on
+# a path that sign-off read at -15.1 ps.
 estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $stage_dir/9_route.spef
@@ -42,17 +43,20 @@ puts "eco: [llength $slow_nets] nets over the slew limit as routed"
 
 # Record every net's pins
 # A net whose cells moved, were resized or were added loses its wire below.
+proc net_pins_of {net} {
+  set items {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend items [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      {*}[$inst getOrigin] [$inst getOrient]]
+  }
+  return [lsort $items]
+}
 proc net_pins {block} {
   set pins [dict create]
   foreach net [$block getNets] {
     if {[$net isSpecial]} continue
-    set items {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend items [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-        {*}[$inst getOrigin] [$inst getOrient]]
-    }
-    dict set pins [$net getName] [lsort $items]
+    dict set pins [$net getName] [net_pins_of $net]
   }
   return $pins
 }
@@ -129,12 +133,11 @@ set unlocked [split_slow_clock_nets $block $reports/clock_slew_route.txt]
 # Estimate and read the extracted wires again
 # The split's global_connect leaves the estimator with nets marked invalid
 # outside an incremental session, and repair_design then stops on EST-0104
-# (the clean build at 5401a8d). The split nets keep their estimate until the
-# ECO route lays them.
-estimate_parasitics -placement
-foreach corner $corners {
-  read_spef -corner $corner $stage_dir/9_route.spef
-}
+# (the clean build at 5401a8d). The split nets are estimated from placement
+# until the ECO route lays them (eco_wires.tcl).
+source [file join [file dirname [info script]] eco_wires.tcl]
+set eco_spef $stage_dir/9_eco_wires.spef
+read_eco_wires $block $pins_before $stage_dir/9_route.spef $eco_spef
 
 # Open the incremental route
 # The layers and derates are the global route's own.
@@ -167,6 +170,7 @@ source [file join [file dirname [info script]] slew_sizing.tcl]
 set slew_bar_share 0.7
 set slew_bar [expr {$slew_bar_share * [slew_limit $reports/eco_slew_limit.rpt]}]
 size_slew_drivers eco $slew_bar
+read_eco_wires $block $pins_before $stage_dir/9_route.spef $eco_spef
 report_slew_misses "after sizing" $reports/eco_slew_sizing.rpt
 
 # Setup is repaired to 30 ps above zero. The placement estimate of the nets
@@ -180,8 +184,19 @@ report_slew_misses "after sizing" $reports/eco_slew_sizing.rpt
 # the clean build at 5b7aaf5 stalled at +25.9 ps after removing two buffers and
 # stopped with GRT-0703 in the incremental global route, and without them the
 # same database reached +30.5 ps (4 buffers, 9 cells resized, 86 nets changed).
-repair_timing -setup -setup_margin 30 -repair_tns 100 -skip_pin_swap \
-  -skip_buffer_removal -skip_gate_cloning -skip_last_gasp -verbose
+# Each round is timed again on the wires as the ECO leaves them
+# (eco_wires.tcl), and the repair goes on for up to six rounds while setup at
+# SS is under 10 ps, which is kept for the nets that are still estimated from
+# placement: on the database of the build at 22e13a0 the rounds read -20.8,
+# -21.9 and +0.7 ps.
+for {set round 1} {$round <= 6} {incr round} {
+  repair_timing -setup -setup_margin 30 -repair_tns 100 -skip_pin_swap \
+    -skip_buffer_removal -skip_gate_cloning -skip_last_gasp -verbose
+  read_eco_wires $block $pins_before $stage_dir/9_route.spef $eco_spef
+  report_corners "setup repair, round $round"
+  set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]
+  if {$setup >= 10} break
+}
 # Hold is repaired with buffers alone, not with the delay cells (HB1xp67 to
 # HB4xp67) that the stages before use: a cell of 0.67 drive on a net that the
 # ECO route lays anew can drive more wire than its estimate. In the clean
@@ -189,6 +204,7 @@ repair_timing -setup -setup_margin 30 -repair_tns 100 -skip_pin_swap \
 # HB4xp67 into a register file's address pin, read 402 ps of slew at sign-off
 # on 12.1 fF of wire, where the estimate gave 6.3 fF.
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -verbose
+read_eco_wires $block $pins_before $stage_dir/9_route.spef $eco_spef
 report_corners "after repair"
 report_port_skew
 report_slew_misses "after the repair" $reports/eco_slew_after.rpt
@@ -227,6 +243,8 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+read_eco_wires $block $pins_before $stage_dir/9_route.spef $eco_spef
+report_corners "after legalization"
 
 # Clear the wires of the changed nets
 set pins_after [net_pins $block]
@@ -253,4 +271,5 @@ global_route_engines_as_pads -end_incremental -congestion_iterations 5 -allow_co
 write_guides $stage_dir/9_eco.guide
 source [file join [file dirname [info script]] eco_guides.tcl]
 reuse_first_guides $block $stage_dir/route.guide $stage_dir/9_eco.guide $changed_names $slow_nets
+engine_outputs_on_m7 $block $stage_dir/9_eco.guide $changed_names $slow_nets
 save_stage 9_eco_placed

@@ -135,3 +135,117 @@ proc reuse_first_guides {block first_guide eco_guide names slow_nets} {
   puts "eco guides: [dict size $reused] of [llength $names] changed nets keep their first global route, $grown pins taken in by a grown gcell, [expr {[llength $names] - [dict size $wanted]}] slow nets left out"
   return [dict keys $reused]
 }
+
+# Lay the slow far-engine outputs on M7
+# A far engine's output leaves the engine's south edge, runs about 134 um past
+# the near engine, where no row is, and reaches its load in the strip. Its
+# first route took M3 in the die's west channel beside other such nets, and
+# one of them, engine_eg_data[266] (u_engine1/eg_data[10]), read 347.6 ps of
+# slew at its load as routed and 349.9 ps at sign-off in the builds at 22e13a0
+# and 99edc6a, against 320 ps, however the ECO laid it (30.5 fF, 4.4 kOhm). M7
+# has a third of M3's resistance, and over the near engine it carries only the
+# far engines' buses. So each changed net among slow_nets (OpenSTA's names)
+# that an engine output on an engine's south edge drives into one load below
+# it is given a guide of its own: down on M5 from the pin into the gap below
+# the engine, up to M7 there, straight down on M7 to the load's row, and along
+# that row on M2 and M4 to the load.
+proc engine_outputs_on_m7 {block eco_guide names slow_nets} {
+  set slow [dict create]
+  foreach name $slow_nets {
+    dict set slow $name 1
+  }
+
+  # The gcell's side, from the ECO's guides
+  set channel [open $eco_guide]
+  set text [split [read $channel] \n]
+  close $channel
+  foreach line $text {
+    if {[llength [split $line]] == 5} {
+      lassign $line x0 y0 x1 y1
+      set side [expr {min($x1 - $x0, $y1 - $y0)}]
+      if {![info exists gcell] || $side < $gcell} {
+        set gcell $side
+      }
+    }
+  }
+  if {![info exists gcell]} {
+    return {}
+  }
+  set g $gcell
+
+  set guides [dict create]
+  foreach name $names {
+    if {![dict exists $slow [string map {\\ {}} $name]]} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq "dcu_engine" && [$iterm isOutputSignal]} {
+        set driver $iterm
+      } else {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $loads] != 1 || [llength [$net getBTerms]]} continue
+    set engine [[$driver getInst] getBBox]
+    set pin [$driver getBBox]
+    set load [[lindex $loads 0] getBBox]
+    set px [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set py [expr {([$pin yMin] + [$pin yMax]) / 2}]
+    set lx [expr {([$load xMin] + [$load xMax]) / 2}]
+    set ly [expr {([$load yMin] + [$load yMax]) / 2}]
+    if {$py - [$engine yMin] > $g || $ly >= [$engine yMin]} continue
+    set column [expr {($px / $g) * $g}]
+    set pin_row [expr {($py / $g) * $g}]
+    set gap_row [expr {(([$engine yMin] - 1) / $g - 1) * $g}]
+    set load_column [expr {($lx / $g) * $g}]
+    set load_row [expr {($ly / $g) * $g}]
+    set boxes {}
+    lappend boxes [list $column $gap_row [expr {$column + $g}] [expr {$pin_row + $g}] M5]
+    foreach layer {M6 M7} {
+      lappend boxes [list $column $gap_row [expr {$column + $g}] [expr {$gap_row + 2 * $g}] $layer]
+    }
+    lappend boxes [list $column $load_row [expr {$column + $g}] [expr {$gap_row + 2 * $g}] M7]
+    foreach layer {M2 M3 M4 M5 M6} {
+      lappend boxes [list $column $load_row [expr {$column + $g}] [expr {$load_row + $g}] $layer]
+    }
+    set west [expr {min($column, $load_column)}]
+    set east [expr {max($column, $load_column) + $g}]
+    foreach layer {M2 M4} {
+      lappend boxes [list $west $load_row $east [expr {$load_row + $g}] $layer]
+    }
+    foreach layer {M1 M2 M3} {
+      lappend boxes [list $load_column $load_row [expr {$load_column + $g}] [expr {$load_row + $g}] $layer]
+    }
+    dict set guides $name $boxes
+    puts [format "eco guides: %s from %s laid on M7 at x = %.2f um, %.1f um down to its load" $name \
+      [[$driver getInst] getName]/[[$driver getMTerm] getName] [expr {$column / 1000.0}] \
+      [expr {($gap_row - $load_row) / 1000.0}]]
+  }
+
+  # Write the ECO's guides with those nets' boxes replaced
+  set channel [open $eco_guide w]
+  set skip 0
+  foreach line $text {
+    if {$skip} {
+      if {$line eq ")"} {
+        puts $channel [join [dict get $guides $net] \n]
+        puts $channel ")"
+        set skip 0
+      }
+      continue
+    }
+    if {$line ne "" && [string first " " $line] < 0 && $line ne "(" && $line ne ")" && [dict exists $guides $line]} {
+      set net $line
+      puts $channel $line
+      puts $channel "("
+      set skip 1
+      continue
+    }
+    puts $channel $line
+  }
+  close $channel
+  puts "eco guides: [dict size $guides] engine outputs laid on M7"
+  return [dict keys $guides]
+}

@@ -138,7 +138,7 @@ clock_slew_env = CLOCK_SLEW_ODB=$(TOP_DIR)/$(1).odb CLOCK_SLEW_SPEF=$(TOP_DIR)/$
 	CLOCK_SLEW_REPORT=$(TOP_DIR)/reports/clock_slew_$(2).rpt
 $(TOP_DIR)/9_eco_placed.odb: $(TOP_DIR)/9_route.odb $(TOP_DIR)/9_route.spef $(TOP_VIEWS)/dcu_engine_TT.lib \
 		flow/dcu_top/eco.tcl flow/dcu_top/clock_slew.tcl flow/dcu_top/clock_split.tcl flow/scripts/clock_gates.tcl \
-		flow/dcu_top/marker_moves.tcl flow/dcu_top/eco_guides.tcl
+		flow/dcu_top/marker_moves.tcl flow/dcu_top/eco_guides.tcl flow/dcu_top/eco_wires.tcl
 	$(call top_backend,9_clock_slew,flow/dcu_top/clock_slew.tcl,$(call clock_slew_env,9_route,route))
 	$(call top_backend,9_eco,flow/dcu_top/eco.tcl)
 

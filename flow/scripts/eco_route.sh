@@ -9,15 +9,20 @@ signal_layers=$3
 clock_layers=$4
 shift 4
 
-# Start with no pin cleared, unless a stopped run left pins for the same database
-# A stage killed between attempts then takes up where it stopped.
+# Keep the pins that stopped an earlier ECO route of this build
+# A stage killed between attempts takes up where it stopped, and a new ECO
+# database of the same build clears the same pins from its first attempt: the
+# top's builds at db1fc70, 22e13a0 and 99edc6a stopped on DRT-1231 at the same
+# two unchanged register pins, about 40 minutes of attempts each time. A fresh
+# build starts with none.
 mkdir -p "$stage_dir/logs" "$stage_dir/reports"
 placed_sum=$(sha256sum "$stage_dir/9_eco_placed.odb" | cut -d' ' -f1)
+kept=$(wc -l < "$stage_dir/reports/eco_blocked_pins.txt" 2>/dev/null || echo 0)
 if [ "$(cat "$stage_dir/reports/eco_blocked_pins.sum" 2>/dev/null)" != "$placed_sum" ]; then
-  rm -f "$stage_dir/reports/eco_blocked_pins.txt"
   echo "$placed_sum" > "$stage_dir/reports/eco_blocked_pins.sum"
+  echo "eco route: keeping $kept cleared pins of an earlier ECO route of this build"
 else
-  echo "eco route: keeping $(wc -l < "$stage_dir/reports/eco_blocked_pins.txt" 2>/dev/null || echo 0) cleared pins of an earlier run on the same database"
+  echo "eco route: keeping $kept cleared pins of an earlier run on the same database"
 fi
 
 # Route, and on a pin without access start again with its wire cleared
