@@ -186,16 +186,17 @@ report_slew_misses "after sizing" $reports/eco_slew_sizing.rpt
 # same database reached +30.5 ps (4 buffers, 9 cells resized, 86 nets changed).
 # Each round is timed again on the wires as the ECO leaves them
 # (eco_wires.tcl), and the repair goes on for up to six rounds while setup at
-# SS is under 10 ps, which is kept for the nets that are still estimated from
-# placement: on the database of the build at 22e13a0 the rounds read -20.8,
-# -21.9 and +0.7 ps.
+# SS is below zero. On the database of the build at 22e13a0 the rounds read
+# -20.8, -21.9, +0.7, -43.1, -16.5 and -9.9 ps when they went on to 10 ps: a
+# round can lose what the one before gained, since the repair judges its own
+# moves on placement estimates of the nets that it tries.
 for {set round 1} {$round <= 6} {incr round} {
   repair_timing -setup -setup_margin 30 -repair_tns 100 -skip_pin_swap \
     -skip_buffer_removal -skip_gate_cloning -skip_last_gasp -verbose
   read_eco_wires $block $pins_before $stage_dir/9_route.spef $eco_spef
   report_corners "setup repair, round $round"
   set setup [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene SS] max]]
-  if {$setup >= 10} break
+  if {$setup >= 0} break
 }
 # Hold is repaired with buffers alone, not with the delay cells (HB1xp67 to
 # HB4xp67) that the stages before use: a cell of 0.67 drive on a net that the

@@ -147,8 +147,12 @@ proc reuse_first_guides {block first_guide eco_guide names slow_nets} {
 # far engines' buses. So each changed net among slow_nets (OpenSTA's names)
 # that an engine output on an engine's south edge drives into one load below
 # it is given a guide of its own: down on M5 from the pin into the gap below
-# the engine, up to M7 there, straight down on M7 to the load's row, and along
-# that row on M2 and M4 to the load.
+# the engine, along the gap on M4 or M6 to the nearest gcell column that no M7
+# supply strap covers, up to M7 there, straight down on M7 to the load's row,
+# and along that row on M2 and M4 to the load. In the first build with these
+# guides two of the nets were given the pin's own column, where a VSS strap
+# runs on M7; the router went round it on M6 over the near engine and held
+# six shorts and spacing markers there after forty iterations.
 proc engine_outputs_on_m7 {block eco_guide names slow_nets} {
   set slow [dict create]
   foreach name $slow_nets {
@@ -173,6 +177,19 @@ proc engine_outputs_on_m7 {block eco_guide names slow_nets} {
   }
   set g $gcell
 
+  # The supply straps on M7, as spans of x, with a track's room on each side
+  set straps {}
+  foreach supply [$block getNets] {
+    if {![$supply isSpecial]} continue
+    foreach swire [$supply getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
+        if {[$box yMax] - [$box yMin] <= [$box xMax] - [$box xMin]} continue
+        lappend straps [list [expr {[$box xMin] - 64}] [expr {[$box xMax] + 64}] [$box yMin] [$box yMax]]
+      }
+    }
+  }
+
   set guides [dict create]
   foreach name $names {
     if {![dict exists $slow [string map {\\ {}} $name]]} continue
@@ -196,14 +213,37 @@ proc engine_outputs_on_m7 {block eco_guide names slow_nets} {
     set lx [expr {([$load xMin] + [$load xMax]) / 2}]
     set ly [expr {([$load yMin] + [$load yMax]) / 2}]
     if {$py - [$engine yMin] > $g || $ly >= [$engine yMin]} continue
-    set column [expr {($px / $g) * $g}]
     set pin_row [expr {($py / $g) * $g}]
     set gap_row [expr {(([$engine yMin] - 1) / $g - 1) * $g}]
     set load_column [expr {($lx / $g) * $g}]
     set load_row [expr {($ly / $g) * $g}]
+
+    # The column nearest the pin whose M7 no strap covers
+    set column ""
+    foreach step {0 -1 1 -2 2 -3 3 -4 4} {
+      set candidate [expr {($px / $g + $step) * $g}]
+      set clear [expr {$candidate >= 0}]
+      foreach span $straps {
+        lassign $span west east south north
+        if {$west < $candidate + $g && $east > $candidate && $south < $gap_row + 2 * $g && $north > $load_row} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        set column $candidate
+        break
+      }
+    }
+    if {$column eq ""} continue
     set boxes {}
-    lappend boxes [list $column $gap_row [expr {$column + $g}] [expr {$pin_row + $g}] M5]
-    foreach layer {M6 M7} {
+    set pin_column [expr {($px / $g) * $g}]
+    lappend boxes [list $pin_column $gap_row [expr {$pin_column + $g}] [expr {$pin_row + $g}] M5]
+    foreach layer {M4 M6} {
+      lappend boxes [list [expr {min($column, $pin_column)}] $gap_row [expr {max($column, $pin_column) + $g}] \
+        [expr {$gap_row + $g}] $layer]
+    }
+    foreach layer {M5 M6 M7} {
       lappend boxes [list $column $gap_row [expr {$column + $g}] [expr {$gap_row + 2 * $g}] $layer]
     }
     lappend boxes [list $column $load_row [expr {$column + $g}] [expr {$gap_row + 2 * $g}] M7]
