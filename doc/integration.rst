@@ -377,8 +377,8 @@ Open misses
 -----------
 
 The block is not signed off. ``signoff/pending`` lists the engine's utilization, which is the project's own figure. The
-misses below are those of the latest clean build (``runs/signoff_22e13a0.rst``), whose top routed clean and gives
-SIGNOFF FAIL on slack, clocks and electrical.
+misses below are those of the latest clean build (``runs/signoff_22e13a0.rst``) with the top's ECO run again on its
+routed database at 99edc6a (``runs/top_eco_rework.rst``), whose top gives SIGNOFF FAIL on slack and electrical.
 
 .. list-table::
    :header-rows: 1
@@ -392,22 +392,17 @@ SIGNOFF FAIL on slack, clocks and electrical.
        hold buffers counted as cells (the specification's engine outline section)
    * - ``dcu_top``
      - Setup at SS
-     - -130.8 ps, 978 of 21,668 endpoints, worst ``u_skid0/read_index[1]`` to ``u_distributor/g_engine[3].bus_payload[162]``.
-       The ECO read +17.5 ps; its route laid the net of the buffer it added at the skid end (``u_distributor/rebuffer10635``)
-       with 195.8 um of wire, 125 um of it on M2 and M3, for a 105 um span, and the engine 3 queue's 59-load buffer net
-       with 130 um, 96 um on M2 and M3
+     - -81.4 ps, 345 of 21,668 endpoints, worst ``u_skid0/read_index[1]`` to ``u_distributor/g_engine[3].bus_payload[162]``
+       through the skid-to-distributor net ``u_distributor/net8349`` (131 ps of wire delay) and the engine 3 queue's
+       59-load net (176 ps at its AO222). The routed top read -44.5 ps on this path before the ECO, which read +17.5 ps
+       after its repair because the nets it had changed were timed with no wire
    * - ``dcu_top``
      - Slew
-     - 4 pins over 0.32 ns at SS, worst 0.402 ns at a scoreboard hold buffer and 0.352 ns at the end of that skid net
-   * - ``dcu_top``
-     - Clock slew at TT, port skew, hold at FF
-     - 185.5 ps against 60 ps at ``u_egress3/eg_data[0]``, whose clock then arrives 85.0 ps after the mean (44.4 ps
-       allowed), and -10.2 ps of hold from ``scan_in[1]`` to its scan input. The ECO's split of
-       ``clknet_2_1_0_u_egress3/data_clk`` (59.3 ps on the routed extraction) moved five registers beside the buffer and
-       left this one, 75 um away, on the old buffer, whose net its route laid again with 198.7 um of wire
+     - 1 pin over 0.32 ns at SS: 0.350 ns at the input of the buffer on ``engine_eg_data[266]``, an output of the far
+       engine ``u_engine1`` that runs 134 um down the die's west channel on M3
 
 The engine of this build meets its sign-off (setup +36.7 ps, hold +11.3 ps, drop 0.390%), also under the release bars.
-Flat timing of this build fails on the same setup and hold misses, and its early boundary checks fall outside the
+Flat timing of this build fails on the same setup miss (hold +8.1 ps), and its early boundary checks fall outside the
 engine's budget by up to 8.9 ps. Other figures on this page cite the build named beside them, and some still come from
 earlier builds. Time the block flat with the engine's views before you sign off the
 chip.

@@ -319,8 +319,8 @@ Clock slew is bounded at 60 ps at every register's clock pin at TT. The flow's s
 post-route ECO is preceded by a session that times the routed top at TT alone on its extraction
 (``flow/dcu_top/clock_slew.tcl``). Each clock net with a register or clock gate pin over 50 ps is split by the ECO
 (``flow/dcu_top/clock_split.tcl``): its driver, a clock gate copy or a tree buffer, is copied with the same inputs, the
-copy takes the half of the loads on one side of a cut by location and stands at their middle, and the driver moves to
-the middle of the other half. The same session reports the final database at TT.
+loads are cut in two groups at their widest gap along the longer side of their box, the copy takes one group and stands
+at its middle, and the driver moves to the middle of the other. The same session reports the final database at TT.
 
 Full scan is inserted in the flow. Flip-flops are swapped to scan flip-flops after the floorplan and stitched after
 placement, in chains of one clock domain each: four ``core_clk`` chains and one ``ring_clk`` chain at each level, every

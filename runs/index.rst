@@ -445,3 +445,14 @@ measured there.
      - 0 (top, global route)
      - 0 at both levels (sign-off)
      - engine 4,029 um2 of cells; top 6,027.8 um2 of cells, wire 549,021 um
+   * - :doc:`top_eco_rework`
+     - top
+     - the top's ECO reworked and run again on the 22e13a0 build's routed database: at 99edc6a SIGNOFF FAIL on slack
+       and electrical (clocks and hold now met); at 148a9dd the ECO route held 6 markers at two M7 guides over a
+       supply strap (stopped); at b60f750 the ECO read +0.7 ps, its route not ended when recorded
+     - top -81.4 (sign-off, 99edc6a), +0.7 (ECO estimate, b60f750)
+     - top -6,378 (sign-off, 345 endpoints, 99edc6a)
+     - top +8.1 (sign-off, FF, 99edc6a)
+     - 0 (the 22e13a0 global route)
+     - 0 (99edc6a, sign-off); 6 markers at the stop (148a9dd)
+     - top 6,027.6 um2 of cells, wire 548,641 um (99edc6a)
