@@ -32,9 +32,11 @@ Clocks and resets
        order (chain 5 + 5e + k for engine e).
 
 Each reset pin is synchronized inside the block and distributed so that every part of its domain enters and leaves reset on
-the same clock edge. A domain is in reset from a few cycles after its pin falls until a few cycles after it rises. The ready
-outputs tell when it is out of reset: ``alloc_even_ready`` and ``alloc_odd_ready`` are high exactly when the core domain is
-out of reset, and ``ring_in_ready`` exactly when the ring domain is. A transfer is accepted at a clock edge at which its valid
+the same clock edge. The ready outputs change at the seventh or eighth rising edge of ``core_clk`` after ``core_rst_n``
+falls or rises, and at the sixth or seventh rising edge of ``ring_clk`` after ``ring_rst_n`` does. The range of one edge
+comes from sampling an asynchronous pin. The ready outputs tell when a domain is out of reset: ``alloc_even_ready`` and
+``alloc_odd_ready`` are high exactly when the core domain is out of reset, and ``ring_in_ready`` exactly when the ring
+domain is. A transfer is accepted at a clock edge at which its valid
 and the ready are both high. No port accepts a transfer while the logic behind it is in reset: response beats and
 allocations wait for their ready, and egress credits and ring flits sampled while the ready is low are ignored.
 
@@ -228,7 +230,7 @@ a new allocation of its tag.
 ``rsp_ready`` is low while the core domain is in reset and otherwise falls only when the block's buffers fill. Each
 response port buffers seven beats, counting the beats in flight behind its pins, and ``rsp_ready`` falls when they
 are taken. A port's beats leave for its engine whenever the engine has room, and an engine never waits for egress, so a port
-is held low for a few cycles at a time only.
+is held low for at most 16 cycles at a time.
 
 Allocation and the scoreboard
 -----------------------------
@@ -336,7 +338,7 @@ status 0.
      - read
      - ring
    * - 0x01
-     - Control: bit 0 clears the counters, reads 0
+     - Control: bit 0 clears this node's counters, reads 0
      - write
      - core
    * - 0x02
@@ -368,7 +370,7 @@ status 0.
      - read
      - ring
    * - 0x01
-     - Control: bit 0 clears the counters, reads 0
+     - Control: bit 0 clears this node's counters, reads 0
      - write
      - core
    * - 0x02

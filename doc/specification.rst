@@ -25,6 +25,64 @@ Levels
      - Response ports, scoreboard, skids, distributor, egress stations, reset control, ring node
      - 4 x ``fakeregfile_128x64`` (scoreboard)
 
+The engine's ports are given below. Its response, egress, credit and ring ports are registered at the partition edge, and
+every port but the clocks is timed against the partition budgets.
+
+.. list-table:: Ports of ``dcu_engine``
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``core_clk``, ``ring_clk``
+     - In
+     - The top's clocks, through its clock trees
+   * - ``core_rst_n``, ``ring_rst_n``
+     - In
+     - Active low and synchronous to their clocks. The engine registers each once more.
+   * - ``scan_en``, ``test_mode``
+     - In
+     - As at the top
+   * - ``scan_in[4:0]``, ``scan_out[4:0]``
+     - In, out
+     - Scan chains 0 to 3 (``core_clk``) and 4 (``ring_clk``) of the engine
+   * - ``in_valid``
+     - In
+     - One beat in each cycle in which it is high
+   * - ``in_data[255:0]``
+     - In
+     - The beat's data, as on ``rsp0_data`` and ``rsp1_data``
+   * - ``in_last``
+     - In
+     - High on a line's last beat
+   * - ``in_raw``
+     - In
+     - High on both beats of a raw line
+   * - ``in_slot[5:0]``
+     - In
+     - The line's order slot, on every beat
+   * - ``in_poison``
+     - In
+     - High on the closing beat of a line that the top closed after a framing error. The line's first beat is
+       followed by a closing beat of zero data with ``in_last`` and ``in_poison`` (and ``in_raw`` for a raw line), and
+       the line completes poisoned, counted as a format error.
+   * - ``in_credit``
+     - Out
+     - One input FIFO credit returned for each cycle in which it is high, as a beat leaves the input FIFO. The top holds
+       64 credits after a core reset.
+   * - ``eg_valid``, ``eg_last``, ``eg_poison``, ``eg_data[255:0]``
+     - Out
+     - A completion beat, as on ``egN_*`` of the top
+   * - ``eg_credit``
+     - In
+     - An egress credit, as on ``egN_credit`` of the top
+   * - ``ring_in_valid``, ``ring_in_data[7:0]``
+     - In
+     - Ring flits from the previous node, with no ready. A request with a hop count of 0 is answered by this engine's node.
+   * - ``ring_out_valid``, ``ring_out_data[7:0]``
+     - Out
+     - Ring flits to the next node
+
 Clocks and modes
 ----------------
 
@@ -626,7 +684,8 @@ is below. The testbench measures 19 cycles for every engine (run ``bench_rtl`` i
 Each engine returns a one-beat line every 16/W = 2 cycles, so the block sustains W/4 = 2 lines a cycle. The throughput run of
 the testbench (one-beat lines, host ports interleaved evenly, 16 credits on every egress port) measures 2,000 lines in 1,000
 cycles. The egress credit loop takes eight cycles, so an egress port runs at one beat a cycle only when the host has granted
-at least 8 credits. The testbench finds that minimum in its ``credits`` run.
+at least 8 credits. The minimum grant assumes a credit driven in the cycle in which its beat is on the pins. A host that
+returns it a cycle later needs one more. The testbench finds that minimum in its ``credits`` run.
 
 Verification
 ------------
