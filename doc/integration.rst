@@ -376,9 +376,8 @@ the power (69.8 of each engine's 88.7 mW on the workload) and their Liberty powe
 Open misses
 -----------
 
-The block is not signed off. ``signoff/pending`` lists the engine's utilization, which is the project's own figure. The
-misses below are those of the latest clean build (``runs/signoff_22e13a0.rst``) with the top's ECO run again on its
-routed database at 99edc6a (``runs/top_eco_rework.rst``), whose top gives SIGNOFF FAIL on slack and electrical.
+The block is not signed off. ``signoff/pending`` lists the misses below, of the latest clean build
+(``runs/signoff_9fb3497.rst``), whose top gives SIGNOFF FAIL on slack alone.
 
 .. list-table::
    :header-rows: 1
@@ -392,17 +391,16 @@ routed database at 99edc6a (``runs/top_eco_rework.rst``), whose top gives SIGNOF
        hold buffers counted as cells (the specification's engine outline section)
    * - ``dcu_top``
      - Setup at SS
-     - -81.4 ps, 345 of 21,668 endpoints, worst ``u_skid0/read_index[1]`` to ``u_distributor/g_engine[3].bus_payload[162]``
-       through the skid-to-distributor net ``u_distributor/net8349`` (131 ps of wire delay) and the engine 3 queue's
-       59-load net (176 ps at its AO222). The routed top read -44.5 ps on this path before the ECO, which read +17.5 ps
-       after its repair because the nets it had changed were timed with no wire
+     - -15.4 ps, 32 of 21,668 endpoints (TNS -0.222 ns), the worst of them bus payload registers of the engine 3 queue.
+       The worst path runs from ``u_skid0/read_index[1]`` through the skid-to-distributor net (97.2 ps to the ECO's buffer on
+       it) and the queue's 40-load select net (144.3 ps) to ``u_distributor/g_engine[3].bus_payload[43]``, with 64 ps
+       of clock skew against it. Three builds have missed it, this one by the least
    * - ``dcu_top``
-     - Slew
-     - 1 pin over 0.32 ns at SS: 0.350 ns at the input of the buffer on ``engine_eg_data[266]``, an output of the far
-       engine ``u_engine1`` that runs 134 um down the die's west channel on M3
+     - Flat timing
+     - The same setup miss, and early boundary checks outside the engine's budget by up to 18.0 ps at SS and 12.7 ps
+       at FF, worst on ``u_engine3/ring_out_data[6]``
 
 The engine of this build meets its sign-off (setup +36.7 ps, hold +11.3 ps, drop 0.390%), also under the release bars.
-Flat timing of this build fails on the same setup miss (hold +8.1 ps), and its early boundary checks fall outside the
-engine's budget by up to 8.9 ps. Other figures on this page cite the build named beside them, and some still come from
-earlier builds. Time the block flat with the engine's views before you sign off the
+The top meets hold (+8.1 ps at FF), clock slew, port skew, slew, the drop (2.428%, estimate), DRC and LVS. Other
+figures on this page cite the build named beside them, and some still come from earlier builds. Time the block flat with the engine's views before you sign off the
 chip.

@@ -456,3 +456,15 @@ measured there.
      - 0 (the 22e13a0 global route)
      - 0 (99edc6a, sign-off); 6 markers at the stop (148a9dd)
      - top 6,027.6 um2 of cells, wire 548,641 um (99edc6a)
+   * - :doc:`signoff_9fb3497`
+     - engine, top
+     - ``make signoff`` from a clean checkout at 9fb3497 (RTL of db1fc70, top ECO of b60f750): engine SIGNOFF PASS, also
+       with ``--release`` (29 passed); top routed clean (ECO route clean at its second attempt after one DRT-1231 stop),
+       SIGNOFF FAIL on slack alone (32 endpoints, worst at the engine 3 queue); clocks, slew and hold met
+     - engine +36.7 (sign-off); top -15.4 (sign-off), +5.1 at global route (register paths), -4.2 as routed, +17.6
+       (ECO estimate)
+     - top -222.1 (sign-off, 32 endpoints)
+     - engine +11.3 (sign-off); top +8.1 (sign-off, FF)
+     - 0 (top, global route)
+     - 0 at both levels (sign-off); 1 marker handed from the top's detailed route to its ECO route
+     - engine 4,029 um2 of cells; top 6,014.5 um2 of cells, wire 547,851 um

@@ -28,17 +28,17 @@ dcu_top,bench_latency_engine2,19
 dcu_top,bench_latency_engine3,19
 dcu_top,bench_lines_per_kcycle,2000
 dcu_top,bench_min_credit_grant,8
-dcu_top,cell_area_um2,6027.61
+dcu_top,cell_area_um2,6014.5
 dcu_top,core_area_um2,58755.8
 dcu_top,die_area_um2,59854
 dcu_top,excepted_endpoints,320
 dcu_top,exceptions,17
-dcu_top,hold_slack_ns,0.008053
+dcu_top,hold_slack_ns,0.008068
 dcu_top,max_delays_ns,15.8888
 dcu_top,period_ns,0.8888
-dcu_top,power_mw,328.904
-dcu_top,setup_slack_ns,-0.081362
+dcu_top,power_mw,328.748
+dcu_top,setup_slack_ns,-0.015447
 dcu_top,synth_cells,24752
 dcu_top,throughput_pct,100
 dcu_top,timed_endpoints,45484
-dcu_top,wire_length_um,548641
+dcu_top,wire_length_um,547851

@@ -99,8 +99,9 @@ engine on M4 and M6 to reach it; the setup rounds stop at the first one that rea
 
 The ECO's rounds read SS setup -20.8, -21.9 and +0.7 ps and stopped; after hold repair and legalization it read +0.7 ps
 at SS and +4.8 ps at FF, with 114 nets changed and the five engine outputs given M7 guides at clear columns. Its route
-began at 13:35 with the two earlier pins cleared. It had not ended when this record was written and the work was
-handed over, so this database was not finished or signed off: no figure of it is reported.
+began at 13:35 with the two earlier pins cleared, and was still running when the machine was stopped, so this database
+was not finished or signed off: no figure of it is reported. The ECO of b60f750 ran again in the clean build at 9fb3497
+(``runs/signoff_9fb3497.rst``).
 
 Layout
 ------

@@ -9,16 +9,13 @@ SRAMs) placed four times under a top level (`dcu_top`, four SRAMs).
 
 <img src="runs/release_1_0_top.png" width="180" alt="Routed top level of release 1.0: the strip with its register files at the south edge, the near engines under the far engines' M7 buses, and the far engines">
 
-The design is not signed off. The latest clean `make signoff` ran at 22e13a0 ([signoff_22e13a0](runs/signoff_22e13a0.rst)).
+The design is not signed off. The latest clean `make signoff` ran at 9fb3497 ([signoff_9fb3497](runs/signoff_9fb3497.rst)).
 Its RTL gives each response port a skid of seven beats, so a port that streams two-beat lines to idle engines keeps
 `rsp_ready` high (DR-20 in the design review). The engine gives SIGNOFF PASS, also under the release bars (29 passed).
-The top routed clean but failed sign-off on cells and nets that its ECO had changed, so the ECO was reworked and run
-again on that build's routed database ([top_eco_rework](runs/top_eco_rework.rst)). At 99edc6a the top gives SIGNOFF
-FAIL on slack and electrical: setup -81.4 ps at SS (345 endpoints) and one pin over the slew limit (0.350 ns at the input
-of a buffer on a far engine's output, as at 22e13a0); clock slew, port skew and hold (+8.1 ps) now pass. That ECO had
-timed the nets it changed with no wire, since reading the extraction replaces every net's parasitics. The flow now times
-every net on its extracted or estimated wire, repairs setup in rounds, and lays the far-engine outputs over the slew
-limit on M7. At b60f750 the ECO reads +0.7 ps at SS on those wires; that database has not been routed to sign-off.
+The top routed clean and gives SIGNOFF FAIL on slack alone: setup -15.4 ps at SS on 32 endpoints, the worst of them bus payload registers of
+the engine 3 queue, reached from the response skid through two long nets, with 64 ps of clock skew against the path. Hold
+(+8.1 ps), clock slew, port skew, slew, the drop, DRC and LVS pass. The setup miss, which three builds have missed (best
+-15.4 ps in this one), and the flat timing miss stand in `signoff/pending`.
 
 The engine's starting utilization is 47.2% by the specification's definition (cells over the core less the SRAMs and
 their keep-outs), against 52%. The frozen outline was derived with the budgeted hold buffers counted as cells, and the
@@ -33,26 +30,25 @@ at another commit.
 
 ## Targets and measured results
 
-The middle column gives the clean build at 22e13a0 ([signoff_22e13a0](runs/signoff_22e13a0.rst)) with the top's ECO
-run again at 99edc6a ([top_eco_rework](runs/top_eco_rework.rst)); its engine and the top's stages before the ECO are
-those of 22e13a0. The right column is release 1.0 ([release_1_0](runs/release_1_0.rst)). Figures that include the SRAMs
-rest on their typical-only views and are estimates.
+The middle column gives the clean build at 9fb3497 ([signoff_9fb3497](runs/signoff_9fb3497.rst)). The right column is
+release 1.0 ([release_1_0](runs/release_1_0.rst)). Figures that include the SRAMs rest on their typical-only views and are
+estimates.
 
-| Target | Bar | 22e13a0, top ECO at 99edc6a | Release 1.0 (b75ef06) |
+| Target | Bar | 9fb3497 | Release 1.0 (b75ef06) |
 |---|---|---|---|
 | Setup, engine (routed, sign-off, func SS) | 0 ps | +36.7 ps | +42.3 ps |
 | Hold, engine (routed, sign-off, FF and shift) | 0 ps | +11.3 ps | +4.4 ps |
-| Setup, top (routed, sign-off, func SS) | 0 ps | -81.4 ps (fail; 345 endpoints; -130.8 ps with the ECO of 22e13a0) | +12.0 ps |
+| Setup, top (routed, sign-off, func SS) | 0 ps | -15.4 ps (fail, listed; 32 endpoints) | +12.0 ps |
 | Hold, top (routed, sign-off, FF, both modes) | 0 ps | +8.1 ps | +6.4 ps |
-| Flat setup and hold, with every boundary check within the engine's budget | 0 ps | setup -81.4 ps, hold +8.1 ps; early boundary checks outside the budget by up to 8.9 ps (fail) | setup +12.0 ps, hold +6.4 ps; early boundary checks outside the budget by up to 32.5 ps (fail) |
-| Slew | 0.32 ns | engine no pin over; top 1 pin over at SS, 0.350 ns at the input of a buffer on `engine_eg_data[266]` (fail) | engine no pin over; top 4 pins over at SS, worst 0.369 ns |
+| Flat setup and hold, with every boundary check within the engine's budget | 0 ps | setup -15.4 ps, hold +8.1 ps; early boundary checks outside the budget by up to 18.0 ps (fail, listed) | setup +12.0 ps, hold +6.4 ps; early boundary checks outside the budget by up to 32.5 ps (fail) |
+| Slew | 0.32 ns | no pin over at either level | engine no pin over; top 4 pins over at SS, worst 0.369 ns |
 | Clock slew at registers' clock pins (sign-off judges TT only) | 60 ps | engine 20.6 ps; top met (no register over 60 ps at TT; port skew met) | met at both levels |
-| SLVT share | at most 28% of cells | engine 17.1%, top 18.0% | engine 17.1%, top 16.4% |
+| SLVT share | at most 28% of cells | engine 17.1%, top 17.5% | engine 17.1%, top 16.4% |
 | Engine utilization at its floorplan | 52% | 47.2% (miss, listed; 46.8% with the keep-outs as placed) | 47.2% by the same outline |
 | Top strip utilization (planned 55%) | at most 60% | 58.2% at the frozen outline | not measured |
 | Channels between engines | at most 12 um | 2.16 um (columns) and 4.32 um (rows) (check passes) | 2.136 um (columns), 4.320 um (rows) |
 | Static IR drop, engine | 0.5% | 0.390% (sign-off) | 0.425% (sign-off) |
-| Static IR drop, top grid | 2.5% | 2.428% (sign-off, estimate); at the specified SRAM power not run | 2.425% (sign-off), 1.370% at the specified SRAM power |
+| Static IR drop, top grid | 2.5% | 2.428% (sign-off, estimate); at the specified SRAM power not reported | 2.425% (sign-off), 1.370% at the specified SRAM power |
 | DRC, LVS | no error | pass at both levels | pass at both levels |
 | Bus plan against the routed top | match | 30 of 30 pass | fail |
 | Latency, every engine | at most 22 cycles | 19 cycles on the RTL and the engine's netlist (sign-off); routed netlists not run | 19 cycles on the RTL and on the routed netlists |
@@ -64,7 +60,7 @@ rest on their typical-only views and are estimates.
 | Mutants | 26 of 30, 14 of 20 in control | engine 28 of 30, 17 of 20 (survivors 4, 23; 91, 97, 103); top 29 of 30, 16 of 20 (survivors 3; 91, 97, 101, 109) | engine 27 of 30, top 29 of 30 |
 | Scan shift, every chain | pass | pass at both levels | pass |
 | Four-state reset | no unknown control output | RTL and routed netlists pass | pass |
-| Sign-off | SIGNOFF PASS at every level | engine SIGNOFF PASS, also with `--release`; top SIGNOFF FAIL (slack, electrical) | engine SIGNOFF PASS; top SIGNOFF OPEN |
+| Sign-off | SIGNOFF PASS at every level | engine SIGNOFF PASS, also with `--release`; top SIGNOFF FAIL (slack) | engine SIGNOFF PASS; top SIGNOFF OPEN |
 
 The die is 182.304 x 328.320 um (59,854 um2), with engines of 88.992 x 127.980 um.
 
