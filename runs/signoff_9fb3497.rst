@@ -121,9 +121,23 @@ Misses and what was not run
 The top's setup miss is listed in ``signoff/pending`` with those of the two builds before it (-130.8 ps at 22e13a0 and
 -81.4 ps with the ECO reworked at 99edc6a); this build is the best of the three. Flat timing is listed there too.
 
+``make handoff`` on this build wrote its 27 files and read each of the six engine SDC files in a session outside the
+checkout, and ``make check-pin-order`` passed (1,685 top pins in the planned order, both levels matching
+``doc/pin_order.csv``):
+
+.. code-block:: text
+
+   handoff read: PASS dcu_engine_func_SS.sdc, 559 ports with both delays, 26 path checks, worst setup 36.7 ps, worst hold 28.9 ps
+   handoff read: PASS dcu_engine_func_TT.sdc, 559 ports with both delays, 26 path checks, worst setup 118.9 ps, worst hold 18.5 ps
+   handoff read: PASS dcu_engine_func_FF.sdc, 559 ports with both delays, 26 path checks, worst setup 152.7 ps, worst hold 10.5 ps
+   handoff read: PASS dcu_engine_shift_SS.sdc, 559 ports with both delays, 0 path checks, worst setup 5469.4 ps, worst hold 28.9 ps
+   handoff read: PASS dcu_engine_shift_TT.sdc, 559 ports with both delays, 0 path checks, worst setup 5513.1 ps, worst hold 18.9 ps
+   handoff read: PASS dcu_engine_shift_FF.sdc, 559 ports with both delays, 0 path checks, worst setup 5531.9 ps, worst hold 14.7 ps
+   handoff read: 6 of 6 engine SDC files read outside the checkout
+
 The gate-level bench on the routed netlists was still running, and the drop at the specified SRAM power not yet
-started, when this record was written: neither is reported. The top's ``--release`` run, ``make handoff`` and
-``make check-pin-order`` were not run on this build.
+started, when this record was written: neither is reported. The top's ``--release`` run was not made, since the top
+fails sign-off.
 
 Layout
 ------
