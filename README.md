@@ -83,7 +83,7 @@ The project needs these installed tools, and copies none of their files:
 `make check` is the test that CI runs (`.ci/run`). It runs the reference model's self-check, the testbench and the lock on both levels, coverage and
 mutants, the engine's flow through detailed placement with its checks (unconstrained endpoints, constraints that
 match nothing, illegal macros, open supply pins, and the floorplan and scan targets), the top's synthesis, the engine's views
-and the early sign-off of both levels. On a clean checkout with an empty HOME it passed at commit 9536952 in about 11 minutes, beside a routing run.
+and the early sign-off of both levels. On a clean checkout with an empty HOME it passed at commit bc23765 in about 13 minutes, beside a routing run.
 
 ## Make targets
 
