@@ -692,7 +692,7 @@ Verification
 
 The reference model (``model/dcu_model.py``) compresses and expands lines, computes the CRC-32 and gives the completions of
 the whole block in request order. It writes the test lines in ``tests/cases/``. The self-checking testbench drives ``dcu_top``
-from the interface specification alone, in eleven runs under Verilator. The ordering rules of the scoreboard, reorder buffer and
+from the interface specification alone, in twelve runs under Verilator. The ordering rules of the scoreboard, reorder buffer and
 credits are model-checked with Murphi (``make model``, see ``formal/README.rst``).
 
 The message model covers allocation, response beats, completions, FIFO and egress credits, and a core or ring reset alone

@@ -660,3 +660,73 @@ entry's close flag follows the response port's ``close_raw`` at every edge. The 
 first beat (``line_raw``, loaded at the start of the line). The second beat's flag feeds no output, so no test at the
 ports can see the mutant. This was found by reading the RTL and is not proved. The engine's survivors are those of the
 records above.
+
+Ring reset with flits on the engines' ring inputs
+-------------------------------------------------
+
+With the reset of the engine's ring input valid register removed (``rtl/engine/dcu_engine.sv``, the
+``ring_in_valid_q <= 1'b0`` of its reset branch left out), every run of the bench passed and so did the rest of CI. The
+register then keeps, through a ring reset, the value it took at the last ring edge before the reset reached the engine.
+If a flit was on the engine's ring input at that edge, the node takes one flit more at the first edge after the reset,
+a copy of the last flit that the node before it drove, and frames every packet after it from the wrong flit. The
+``ring_reset`` run's resets fell while no flit was on an engine's ring input: its cut access was a read of node 3,
+already taken by that node, with the answer still in the node's bridge to the core domain.
+
+The four-state reset check (``scripts/check_x_reset.sh``) does see the fault on the RTL, where the register stays
+unknown through the reset from the start of the simulation, and the unknown reaches ``ring_out_valid``::
+
+    x-reset: ring_out_valid unknown at 134.976 ns (core edge)
+    x-reset: FAIL, unknown outputs after reset, the last at 168.720 ns
+
+That check ran in ``make signoff`` and ``make own-checks`` only. CI now runs it on the RTL too (below one second).
+
+The ``ring_reset`` run gains a last case, ``ring_reset_in_flight`` in ``tb/dcu_tb_tests.svh``. A write with hop count 7,
+which passes every node, is sent as six flits with no idle flit between them, and the ring reset pin falls 0 to 23
+ring cycles after the write is queued, one delay for each of 24 resets, so that the reset reaches the nodes while the
+flits are at each point between ``ring_in`` and ``ring_out``. After each reset the identity register of every node is
+read, and no flit may be left on ``ring_out`` 20 ring cycles later. The interface says that a ring reset alone loses
+the packets in flight on the ring; the case checks that nothing of them shows afterwards. The case fails unless some
+writes are cut by the reset and some leave before it.
+
+On the RTL the run passes, with 17 of the 24 writes cut, at seeds 1 (the design's run) to 6. With the fault planted by
+hand in a copy of the RTL, it fails in the first reset of the case at seed 1::
+
+    BENCH FAIL answer from node 0 is not a response (header 42) (core cycle 12116, time 10759000)
+
+and at seeds 2 to 6 too. At seeds 2, 5 and 6 the run's first case, a reset during an access, already fails on it; at
+seed 1, the seed of the design's runs, it does not.
+
+``signoff run signoff/dcu_top.toml --only lock,design,bench,coverage,mutants -j 8`` and the same for the engine with
+``-j 4`` passed every item, with the twelve runs of each bench passing. The ``ring_reset`` run now simulates 30,791 core
+cycles (11,939 before), 0.38 s of wall time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Before (record above)
+     - After
+   * - Top, coverage of lines and branches
+     - 100% of 739 and 288
+     - 100% of 739 and 288
+   * - Top, caught over all modules
+     - 29 of 30 (survivor 3)
+     - 29 of 30 (survivor 3)
+   * - Top, caught in control logic
+     - 16 of 20 (survivors 91, 97, 101 and 109)
+     - 16 of 20 (survivors 91, 97, 101 and 109)
+   * - Engine, coverage of lines and branches
+     - 100% of 472 and 202
+     - 100% of 472 and 202
+   * - Engine, caught over all modules
+     - 28 of 30 (survivors 4 and 23)
+     - 28 of 30 (survivors 4 and 23), 2 more proved equivalent
+   * - Engine, caught in control logic
+     - 17 of 20 (survivors 91, 97 and 103)
+     - 17 of 20 (survivors 91, 97 and 103), 1 more proved equivalent
+   * - Simulation of the twelve runs (``rtl_simulation_s``)
+     - not recorded
+     - top 3.7 s, engine 4.0 s
+
+The survivors are those of the record above, and their reasons stand. The mutant draw did not include the fault above.
+Gate-level simulation of the new case has not been run; it runs in the next ``make signoff``.

@@ -23,9 +23,10 @@ step() {
   fi
 }
 
-# Check the function: model, bench and mutants
+# Check the function: model, four-state reset of the RTL, bench and mutants
 function_checks() {
   step model python3 model/test_model.py &&
+  step x-reset-rtl env X_RESET_DIR=build/ci/x_reset bash scripts/check_x_reset.sh &&
   step top-bench signoff run signoff/dcu_top.toml --only lock,design,bench,coverage,mutants -j "${MUTANT_JOBS:-8}" --out build/ci/signoff_top &&
   step engine-bench signoff run signoff/dcu_engine.toml --only lock,design,bench -j 2 --out build/ci/signoff_engine
 }

@@ -1593,7 +1593,54 @@
     ring_check(2, 1'b1, 8'h01, 32'h1, 2'd0, '0);
     clear_node_counts(2);
     check_counters("after the resent write");
+    ring_reset_in_flight();
     ring_gap_percent = 30;
+  endtask
+
+  // Ring resets while a packet passes the engines
+  // A write with a hop count of seven passes every node, so its six flits run
+  // through every link of the ring with no idle flit between them. The ring
+  // reset pin falls a different number of ring cycles after the write is
+  // queued, from 0 to 23, so that the reset reaches the nodes while the flits
+  // are at each point between ring_in and ring_out. The reset loses the write
+  // (or lets it leave first), and no flit of it may show afterwards: the ring
+  // must come back empty, with every node framing packets from their headers.
+  // Every node's identity read after each reset and no flit left over show
+  // that.
+  task automatic ring_reset_in_flight();
+    logic [1:0]  status;
+    logic [31:0] rdata;
+    bit          lost;
+    int          cut;
+
+    say("ring reset: ring resets while a write with hop count 7 passes every node");
+    ring_gap_percent = 0;
+    cut = 0;
+    for (int delay = 0; delay < 24; delay++) begin
+      fork
+        ring_access(7, 1'b1, 8'h41, 32'h8046_C1A5, status, rdata, lost);
+        begin
+          wait_ring_cycles(delay);
+          ring_reset_assert();
+          ring_reset_release();
+        end
+      join
+      if (lost) begin
+        cut++;
+      end
+      for (int hop = 0; hop < 5; hop++) begin
+        ring_check(hop, 1'b0, 8'h00, '0, 2'd0, identity_of(hop));
+      end
+      wait_ring_cycles(20);
+      if (ring_rx_flits.size() != 0) begin
+        fail($sformatf("ring_out sent %0d flits of no packet after a ring reset %0d ring cycles after a write was queued",
+                       ring_rx_flits.size(), delay));
+      end
+    end
+    say($sformatf("ring reset: %0d of 24 writes were cut by the reset", cut));
+    if (cut == 0 || cut == 24) begin
+      fail("testbench did not place the ring resets both during and after the write");
+    end
   endtask
 
   // Unexpected responses that set the top counter to a known value

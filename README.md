@@ -74,16 +74,17 @@ The project needs these installed tools, and copies none of their files:
 | Verilator 5 | The testbench, through `signoff` and in the bench on the routed netlists (`make check-gatesim-netlists`) |
 | Yosys with `read_slang`, OpenROAD-flow-scripts | Synthesis |
 | OpenROAD and OpenSTA | Floorplan, power grid, scan, placement, timing |
-| Icarus Verilog 13 | The four-state reset check and the scan shift simulation |
+| Icarus Verilog 13 | The four-state reset check (on the RTL also in CI) and the scan shift simulation |
 | Python 3.11 | The reference model and the project's own checks |
 | rumur (Debian package) | The Murphi models, `make model` |
 
 ## Test command
 
-`make check` is the test that CI runs (`.ci/run`). It runs the reference model's self-check, the testbench and the lock on both levels, coverage and
-mutants, the engine's flow through detailed placement with its checks (unconstrained endpoints, constraints that
-match nothing, illegal macros, open supply pins, and the floorplan and scan targets), the top's synthesis, the engine's views
-and the early sign-off of both levels. On a clean checkout with an empty HOME it passed at commit bc23765 in about 13 minutes, beside a routing run.
+`make check` is the test that CI runs (`.ci/run`). It runs the reference model's self-check, the four-state reset check
+on the RTL, the testbench and the lock on both levels, coverage and mutants, the engine's flow through detailed
+placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, open supply pins,
+and the floorplan and scan targets), the top's synthesis, the engine's views and the early sign-off of both levels. On a
+clean checkout with an empty HOME it passed at commit bc23765 in about 13 minutes, beside a routing run.
 
 ## Make targets
 
