@@ -84,7 +84,7 @@ The project needs these installed tools, and copies none of their files:
 on the RTL, the testbench and the lock on both levels, coverage and mutants, the engine's flow through detailed
 placement with its checks (unconstrained endpoints, constraints that match nothing, illegal macros, open supply pins,
 and the floorplan and scan targets), the top's synthesis, the engine's views and the early sign-off of both levels. On a
-clean checkout with an empty HOME it passed at commit bc23765 in about 13 minutes, beside a routing run.
+clean checkout with an empty HOME it passed at commit e9c8788 in about 9 minutes.
 
 ## Make targets
 
